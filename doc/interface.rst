@@ -37,7 +37,9 @@ word clocks of a module must toggle whenever its ``phy_rst_n`` is low or
 ``rate_half`` changes.
 
 Every port of the logic behind a reset ignores transfers while that logic is
-in reset, and every output of it holds its reset value.
+in reset, and every control output of it holds its reset value. Data outputs
+(``flit_data``, ``db_data``, ``db_header``) are not defined while their valid
+signal is low.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +70,7 @@ Behaviour of each reset alone:
 
 - ``core_rst_n`` low: the top's window, scoreboard, release pointer, coalescer
   and credit counter clear, every FIFO empties, ``db_valid`` is low from the
-  first ``core_clk`` edge after the fall, and each partition refuses every
+  second ``core_clk`` edge after the fall, and each partition refuses every
   flit and drives ``core_ready`` low. Flits acknowledged before the reset and
   not yet released are lost. After the release, ``rel_ptr`` is 0 and
   ``core_ready`` stays low for 64 module clocks after the release reaches the
@@ -287,8 +289,9 @@ sender model follows them.
 - After a module reset or a rate change it waits for the module to retrain,
   then resends every unacknowledged flit last sent on that module, as for a
   replay request.
-- When ``core_ready`` falls on any module it stops sending sequenced flits
-  within 16 module clocks and drops its unacknowledged flits. When
+- When ``core_ready`` falls at the sideband pins of any module it stops
+  sending sequenced flits within 16 module clocks and drops its
+  unacknowledged flits. When
   ``core_ready`` is high on all four modules again it restarts at sequence 0.
   A module reset never clears ``core_ready``, so it never causes a restart.
 - Flits take at most 16 module clocks from the sender to the pins.
@@ -435,9 +438,10 @@ Credits
 The credit counter is 0 after ``core_rst_n`` and rises by one in each cycle
 in which ``db_credit`` is high. No beat leaves without a credit. A credit
 returned in the cycle a beat leaves is counted; the order of the two is free.
-The queue manager shares ``core_rst_n``, returns no credit before the third
-``core_clk`` cycle after the reset is released, and holds at most 255 credits
-unused. One credit is enough for progress: the release logic reserves a
+The queue manager shares ``core_rst_n`` and holds at most 255 credits
+unused. Counting the ``core_clk`` cycle in which ``core_rst_n`` rises as the
+first, a credit in the third cycle or later is counted, and one in the first
+two cycles may be lost, so the queue manager returns none there. One credit is enough for progress: the release logic reserves a
 credit for each released flit and gives it back when the flit opens no beat,
 so with one credit a beat still leaves and no flit waits for a second.
 

@@ -1,0 +1,74 @@
+include = "signoff/wce_link.limits.toml"
+design = "designs/wce_link.json"
+patience = 3
+
+[files]
+synth = "build/wce_link/1_synth.v"
+odb = "build/wce_link/final.odb"
+gds = "build/wce_link/final.gds"
+
+# MODES
+[[mode]]
+name = "full_rate"
+sdc = ["constraints/wce_link/full_rate.sdc"]
+
+[[mode]]
+name = "half_rate"
+sdc = ["constraints/wce_link/half_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/wce_link/scan_shift.sdc"]
+
+# PHY PORTS
+# The PHY budgets count from the module clock's mean register arrival.
+[[timing.port]]
+name = ["rx_data*", "rx_valid*"]
+modes = ["full_rate"]
+input_ns = [0.04, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rx_data*", "rx_valid*"]
+modes = ["half_rate"]
+input_ns = [0.04, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["sideband*"]
+modes = ["full_rate"]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["sideband*"]
+modes = ["half_rate"]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# CORE PORTS
+# Register to register with the top: half of the period on each side.
+[[timing.port]]
+name = ["rel_ptr*", "flit_read*"]
+modes = ["full_rate", "half_rate"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["head_valid*", "head_seq*", "flit_data*", "crc_errors*", "refusals*", "window_errors*", "rate_is_half*", "link_up*"]
+modes = ["full_rate", "half_rate"]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after global placement"

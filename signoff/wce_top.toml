@@ -1,0 +1,39 @@
+include = "signoff/wce_top.limits.toml"
+design = "designs/wce_top.json"
+patience = 4
+
+[files]
+synth = "build/wce_top/1_synth.v"
+odb = "build/wce_top/final.odb"
+gds = "build/wce_top/final.gds"
+
+# MODES
+[[mode]]
+name = "full_rate"
+sdc = ["constraints/wce_top/full_rate.sdc"]
+
+[[mode]]
+name = "half_rate"
+sdc = ["constraints/wce_top/half_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/wce_top/scan_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "wce_link"
+lef = "build/wce_link/views/wce_link.lef"
+gds = "build/wce_link/final.gds"
+lib = { slow = "build/wce_link/views/wce_link_SS.lib", typical = "build/wce_link/views/wce_link_TT.lib", fast = "build/wce_link/views/wce_link_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after global placement"
