@@ -363,7 +363,13 @@ the other. ``head_valid`` and ``head_seq`` come from registers. When
 ``flit_read`` is high in cycle T, ``flit_data`` holds the head in cycle T+1
 and the head registers show the next entry from cycle T+2, so a FIFO read in
 cycle T must not be read in cycle T+1. ``flit_read`` while ``head_valid`` is
-low is ignored. The FIFO holds four flits.
+low is ignored. ``head_seq`` always equals bits ``[11:0]`` of the flit that
+a read of that head returns. The FIFO holds four flits.
+
+The acceptance check sees ``rel_ptr`` through a register of the partition's
+core side and a two-flop synchronizer, so it lags the top's pointer by at
+least two ``core_clk`` cycles. The top relies on this lag, because it clears
+a released flit's scoreboard bit one cycle after the release.
 
 Doorbell port
 -------------
