@@ -66,6 +66,21 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# SCAN PORTS AND DEFAULTS
+# Shift runs at 10 ns with every port given half of it.
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
