@@ -54,15 +54,24 @@
       "rtl/common/wce_clock_mux.sv",
       "rtl/common/wce_clock_switch.sv",
       "rtl/common/wce_sram_128x64.sv",
-      "rtl/link/*.sv",
+      "rtl/model/fakeregfile_128x64.sv",
       "rtl/top/*.sv",
-      "rtl/top/*.sv",
+      "tb/wce_tb_pkg.sv",
       "tb/wce_top_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_link0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=replay +seed=2",
+      "+test=refusal +seed=3",
+      "+test=coalesce +seed=4",
+      "+test=credit +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset_min_core +seed=7",
+      "+test=reset_min_module +seed=17",
+      "+test=rate +seed=8",
+      "+test=reorder +seed=9"
     ],
     "seconds": 40
   },

@@ -94,13 +94,23 @@
   "bench": {
     "top": "wce_top_tb",
     "files": [
+      "tb/wce_tb_pkg.sv",
       "tb/wce_top_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=replay +seed=2",
+      "+test=refusal +seed=3",
+      "+test=coalesce +seed=4",
+      "+test=credit +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset_min_core +seed=7",
+      "+test=reset_min_module +seed=17",
+      "+test=rate +seed=8",
+      "+test=reorder +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

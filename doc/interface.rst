@@ -75,13 +75,16 @@ Behaviour of each reset alone:
   not yet released are lost. After the release, ``rel_ptr`` is 0 and
   ``core_ready`` stays low for 64 module clocks after the release reaches the
   module clock, so that flits sent before the sender saw ``core_ready`` fall
-  are refused and not taken as new ones (see the sender rules).
+  are refused and not taken as new ones (see the sender rules). It is high
+  again within 72 module clocks of the release.
 - ``mN_phy_rst_n`` low: module N's receive pipeline clears on module clock
   edges (the reset is synchronized on both edges, so no flop clears in the
   middle of a FIFO write or a sideband word). A flit partly received is
   dropped without a sideband word, flits already in the FIFO are delivered,
   and the sideband word is idle with ``rfd`` low. ``core_ready`` keeps its
-  value, so the sender does not restart its numbering. The switch selects the
+  value, so the sender does not restart its numbering. The module's CRC
+  error, refusal and window error counters are cleared by ``core_rst_n``
+  only. The switch selects the
   full-rate leg during the reset, and the PHY retrains the module after it.
 
 Link side of module N
@@ -138,8 +141,10 @@ When it falls the partition drops any partial flit and loses alignment.
 Training and alignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After ``rx_valid`` rises, every lane carries the comma byte ``0xBC`` and then
-exactly one marker byte ``0x7C``. Lanes may be skewed by up to 7 word clocks
+After ``rx_valid`` rises, every lane carries the comma byte ``0xBC`` at least
+16 times and then exactly one marker byte ``0x7C``. The PHY keeps ``rx_valid``
+low for at least 8 module clocks after ``phy_rst_n`` rises, and from 16 ns
+before to 16 ns after each change of ``rate_half``, then trains again. Lanes may be skewed by up to 7 word clocks
 from the earliest to the latest marker. Each lane is delayed so that all
 markers line up, by its own 8-word buffer. The word after the aligned marker
 is word 0 of the first flit, and from then on every four words form one flit
@@ -270,8 +275,11 @@ conservative.
      - seq
 
 Each flit that reaches the check gives exactly one word that is not idle
-(good idle flits none), within 16 module clocks of its last word at the pins,
-the deskew included. A partly received flit gives none.
+(good idle flits none), within 16 module clocks of its last word on the
+latest lane at the pins. A partly received flit gives none. The seq field of
+a replay request is the last sequence number written to the FIFO by this
+module (an "already released" ack does not count), cleared by
+``phy_rst_n``.
 
 Sender rules
 ~~~~~~~~~~~~
