@@ -53,6 +53,7 @@
       "rtl/common/wce_clock_gate.sv",
       "rtl/common/wce_clock_mux.sv",
       "rtl/common/wce_clock_switch.sv",
+      "rtl/common/wce_check_arm.sv",
       "rtl/common/wce_sram_128x64.sv",
       "rtl/model/fakeregfile_128x64.sv",
       "rtl/top/*.sv",
@@ -71,7 +72,9 @@
       "+test=reset_min_core +seed=7",
       "+test=reset_min_module +seed=17",
       "+test=rate +seed=8",
-      "+test=reorder +seed=9"
+      "+test=reorder +seed=9",
+      "+test=duplicates +seed=10",
+      "+test=test_mode +seed=11"
     ],
     "seconds": 40
   },

@@ -8,6 +8,7 @@
     "rtl/common/wce_clock_mux.sv",
     "rtl/common/wce_clock_switch.sv",
     "rtl/common/wce_sram_128x64.sv",
+    "rtl/common/wce_check_arm.sv",
     "rtl/link/*.sv",
     "rtl/top/*.sv"
   ],
@@ -110,7 +111,9 @@
       "+test=reset_min_core +seed=7",
       "+test=reset_min_module +seed=17",
       "+test=rate +seed=8",
-      "+test=reorder +seed=9"
+      "+test=reorder +seed=9",
+      "+test=duplicates +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

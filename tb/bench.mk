@@ -1,12 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/bench
 BENCH_DESIGN := designs/wce_top.json
 BENCH_PERIOD_NS := 1.0
 
 BENCH_RTL := rtl/common/wce_pkg.sv rtl/common/wce_sync.sv rtl/common/wce_reset_sync.sv \
-             rtl/common/wce_clock_gate.sv rtl/common/wce_clock_mux.sv rtl/common/wce_clock_switch.sv \
+             rtl/common/wce_clock_gate.sv rtl/common/wce_clock_mux.sv rtl/common/wce_clock_switch.sv rtl/common/wce_check_arm.sv \
              rtl/common/wce_sram_128x64.sv rtl/model/fakeregfile_128x64.sv \
              $(sort $(wildcard rtl/link/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BENCH_TB := tb/wce_tb_pkg.sv tb/wce_top_tb.sv

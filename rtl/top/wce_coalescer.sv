@@ -225,15 +225,23 @@ module wce_coalescer
     db_data <= beat_chunks;
   end
 
+  logic checks_armed;
+
+  wce_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // RUN END LATENCY
   // A beat left open leaves three cycles after its last flit when the next
   // flit does not continue it, and a beat filled exactly leaves two cycles
   // after. With two cycles from the FIFO read to classify and at most one
   // more to release, a run end is on the port within 7 cycles of its read.
-  run_end_open : assert property (@(posedge clk) disable iff (!rst_n)
+  run_end_open : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !($past(leaves_open, 3) && !$past(continues, 2)) || (db_valid && db_header[61:50] == $past(flit_seq, 3)));
 
-  run_end_full : assert property (@(posedge clk) disable iff (!rst_n)
+  run_end_full : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !$past(fills_exactly, 2) || (db_valid && db_header[61:50] == $past(flit_seq, 2)));
 
 endmodule

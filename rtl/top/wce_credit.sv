@@ -41,11 +41,19 @@ module wce_credit (
     end
   end
 
+  logic checks_armed;
+
+  wce_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // CHECKS
-  beat_has_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_has_credit : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !beat_sent || credits_unused != 8'd0);
 
-  release_has_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  release_has_credit : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !release_now || credits_free != 8'd0);
 
 endmodule

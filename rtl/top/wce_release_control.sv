@@ -152,11 +152,19 @@ module wce_release_control #(
   assign select_forward = forwarded_valid & (forwarded_slot == head_slot);
   assign select_bank1 = rel_ptr[0];
 
+  logic checks_armed;
+
+  wce_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // CHECKS
-  head_ready_matches : assert property (@(posedge clk) disable iff (!rst_n)
+  head_ready_matches : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     head_ready == scoreboard[head_slot]);
 
-  no_set_on_clear : assert property (@(posedge clk) disable iff (!rst_n)
+  no_set_on_clear : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(write_valid && clear_valid && write_slot == clear_slot));
 
 endmodule

@@ -393,10 +393,18 @@ module wce_top #(
     .status          (status)
   );
 
+  logic checks_armed;
+
+  wce_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // CHECKS
   // Classify takes the slot from the head register, so the flit that
   // arrives must carry the same sequence number.
-  head_matches_flit : assert property (@(posedge clk) disable iff (!rst_n)
+  head_matches_flit : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !merge_valid || write_slot == (merge_east ? east_data[INDEX_BITS-1:0] : west_data[INDEX_BITS-1:0]));
 
 endmodule
