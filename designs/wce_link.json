@@ -79,7 +79,7 @@
     "seconds": 40
   },
   "spec": "doc/interface.rst",
-  "model": "model/wce_ref.py",
+  "model": "model/wce_reference.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -117,7 +117,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/wce_ref.py",
+  "model": "model/wce_reference.py",
   "macros": [
     "fakeregfile_128x64",
     "wce_link"

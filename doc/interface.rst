@@ -268,7 +268,8 @@ conservative.
    * - ``[15:14]``
      - kind: 0 idle, 1 ack, 2 refusal, 3 replay request
    * - ``[13]``
-     - ``rfd``: the FIFO has room and the receive pipeline is out of reset
+     - ``rfd``: the FIFO had room before this word's flit was written, and the
+       receive pipeline is out of reset
    * - ``[12]``
      - ``core_ready``
    * - ``[11:0]``
@@ -495,7 +496,12 @@ A write to an address not listed has no effect.
      - 0: no flit continues an open beat
 
 ``status`` is a register loaded every cycle with the selected word, so it
-shows each counter one cycle after the counter moves. Counters wrap.
+shows each top counter one cycle after the counter moves and each module
+counter a few cycles later, after its crossing. Counters are shown in binary
+and wrap, and bits the table leaves out read 0. The registers and every
+counter are cleared by ``core_rst_n``. While it is low the module counters
+hold 0, and refusals during the drain after it are counted. Credits unused
+(word 6) are the credits received less the beats sent.
 
 .. list-table:: Status words
    :header-rows: 1

@@ -899,7 +899,7 @@ Testbench
 The self-checking testbench ``wce_top_tb`` drives only the ports, with a
 sender model that keeps the sender rules, and computes each expected beat
 from the released order and the coalescing rules. Each run is selected by
-``+test=NAME``. The Python reference model ``model/wce_ref.py`` gives the
+``+test=NAME``. The Python reference model ``model/wce_reference.py`` gives the
 sideband words, beats and status words of the whole block for a list of flits
 and events, and has its own self-test.
 
