@@ -27,6 +27,7 @@ module wce_top_tb;
     bit sequenced;
     bit corrupt;
     bit crafted;        // answers are checked but never reach the sender
+    bit spare;          // extra copy of a stored flit, sent to make a duplicate
     int expected;
   } copy_t;
 
@@ -35,6 +36,7 @@ module wce_top_tb;
   int seed = 1;
   real period_ns = 1.0;
   real run_limit_ns = 30000.0;
+  real tick = 1.0;      // time unit of the bench's own limits, one core_clk period
   bit settings_done = 1'b0;
   bit checks_on = 1'b0;
   bit random_inputs = 1'b0;
@@ -190,6 +192,7 @@ module wce_top_tb;
   real flit_ack_time [RING];
   int flit_ack_module [RING];
   real flit_first_word [RING];   // first ack word seen for the flit, whether the sender saw it or not
+  real flit_delivered [RING];
 
   int epoch = 0;
   int epoch_base = 0;
@@ -241,6 +244,7 @@ module wce_top_tb;
     flit_ack_time[place] = -1.0;
     flit_ack_module[place] = -1;
     flit_first_word[place] = -1.0;
+    flit_delivered[place] = -1.0;
     created++;
     if (created - doorbell_index > RING - 1024) begin
       fail("flit store of the bench overflowed");
@@ -374,6 +378,7 @@ module wce_top_tb;
     entry.sequenced = 1'b1;
     entry.corrupt = 1'b0;
     entry.crafted = 1'b1;
+    entry.spare = 1'b0;
     entry.expected = expected;
     return entry;
   endfunction
@@ -386,6 +391,7 @@ module wce_top_tb;
     entry.sequenced = 1'b1;
     entry.corrupt = 1'b0;
     entry.crafted = 1'b0;
+    entry.spare = 1'b0;
     entry.expected = ANSWER_EITHER;
     return entry;
   endfunction
@@ -401,6 +407,7 @@ module wce_top_tb;
     entry.sequenced = 1'b0;
     entry.corrupt = chance(bad_idle_rate);
     entry.crafted = 1'b0;
+    entry.spare = 1'b0;
     entry.expected = ANSWER_EITHER;
     return entry;
   endfunction
@@ -510,7 +517,7 @@ module wce_top_tb;
   function automatic int pick_old();
     int high;
     int low;
-    high = released_index_at($realtime - 40.0);
+    high = released_index_at($realtime - 40.0 * tick);
     low = created - WINDOW + 8;
     if (low < 0) begin
       low = 0;
@@ -536,7 +543,9 @@ module wce_top_tb;
         return forced;
       end
       if (is_current(forced.id)) begin
-        return copy_of(forced.id, m);
+        entry = copy_of(forced.id, m);
+        entry.spare = forced.spare;
+        return entry;
       end
     end
     if (!sender_active) begin
@@ -619,6 +628,7 @@ module wce_top_tb;
 
   function automatic void sender_start();
     later_acks = 0;
+    repeat_acks = 0;
     sender_active = 1'b1;
     sender_start_time = $realtime;
     last_progress = $realtime;
@@ -649,6 +659,9 @@ module wce_top_tb;
   int transit_head [4] = '{default: 0};
   int transit_count [4] = '{default: 0};
   int comma_words = 16;
+  int phy_quiet [4] = '{default: 0};     // module clocks left with rx_valid low before training
+  int lock_cut [4] = '{default: -1};
+  int lock_losses [4] = '{default: 0};
   bit same_base = 1'b0;
   int injected_crc [4] = '{default: 0};
 
@@ -765,12 +778,32 @@ module wce_top_tb;
     int position;
     int data_word;
     int head;
+    // The PHY holds rx_valid low for at least 8 module clocks after phy_rst_n rises or the lock is lost.
+    if (phy_quiet[m] > 0) begin
+      phy_quiet[m]--;
+      phy_start[m] = phy_quiet[m] == 0;
+    end
     if (phy_start[m]) begin
       phy_begin_training(m);
     end
     if (!phy_up[m]) begin
       rx_valid[m] = random_inputs ? 1'($urandom) : 1'b0;
       rx_data[m] = random_inputs ? {$urandom, $urandom, $urandom, $urandom} : '0;
+      return;
+    end
+
+    // lock lost with the oldest flit in transit cut after lock_cut words on its latest lane
+    if (lock_cut[m] >= 0 && transit_count[m] > 0 && phy_cycle[m] == transit_done[m*16 + transit_head[m]] - 3 + lock_cut[m]) begin
+      lock_cut[m] = -1;
+      lock_losses[m]++;
+      phy_up[m] = 1'b0;
+      phy_trained[m] = 1'b0;
+      delay_count[m] = 0;
+      transit_count[m] = 0;
+      resend_on_train[m] = 1'b1;
+      phy_quiet[m] = rand_range(1, 10);
+      rx_valid[m] = 1'b0;
+      rx_data[m] = '0;
       return;
     end
 
@@ -818,6 +851,9 @@ module wce_top_tb;
   bit awaiting_optional [4*AWAITING];
   bit awaiting_ignore [4*AWAITING];
   bit awaiting_crafted [4*AWAITING];
+  bit awaiting_spare [4*AWAITING];
+  int spares_in_flight = 0;
+  int repeat_acks = 0;           // acks of flits that were acknowledged before, in this epoch
   real awaiting_complete [4*AWAITING];
   real awaiting_deadline [4*AWAITING];
   bit awaiting_released [4*AWAITING];
@@ -828,7 +864,16 @@ module wce_top_tb;
   bit ready_seen [4] = '{default: 1'b0};
   bit ready_reported [4] = '{default: 1'b0};
   bit idle_reported [4] = '{default: 1'b0};
-  logic [11:0] ack_history [16] = '{default: '0};
+  // Acks seen since the last module reset, newest first, each marked by whether it was surely a
+  // FIFO write (the first ack of a flit), surely not one (a copy released before it arrived) or
+  // either.
+  localparam int HISTORY = 8;
+  localparam int WRITE_EITHER = 0;
+  localparam int WRITE_SURE = 1;
+  localparam int WRITE_NOT = 2;
+  logic [11:0] ack_history [4*HISTORY];
+  int ack_history_kind [4*HISTORY];
+  int ack_history_count [4] = '{default: 0};
   int ack_words [4] = '{default: 0};
   int refusal_words [4] = '{default: 0};
   int replay_words [4] = '{default: 0};
@@ -844,6 +889,7 @@ module wce_top_tb;
   real core_reset_fall = 0.0;
   real core_reset_rise = -1.0;
   int core_resets = 0;
+  int ready_rises [4] = '{default: 0};   // rises of core_ready timed to the edge
   bit stall_predict = 1'b0;
   int later_acks = 0;            // acks of copies after the first, in this epoch
   int later_index [4096];
@@ -866,7 +912,7 @@ module wce_top_tb;
     total = 0;
     mine = 0;
     for (int k = 0; k < 16; k++) begin
-      if (recent_complete[k] > $realtime - 40.0) begin
+      if (recent_complete[k] > $realtime - 40.0 * tick) begin
         total++;
         if (recent_module[k] == m) begin
           mine++;
@@ -895,18 +941,18 @@ module wce_top_tb;
     end
     place = ring_slot(entry.id);
     index = entry.id - epoch_base;
-    released = released_index_at($realtime - 40.0);
+    released = released_index_at($realtime - 40.0 * tick);
     if (index <= released && created - index <= WINDOW) begin
       return ANSWER_ACK;
     end
     if (flit_must_ack[place]) begin
       return ANSWER_ACK;
     end
-    if (stall_predict && credits_out_zero_since >= 0.0 && $realtime - credits_out_zero_since > 40.0
+    if (stall_predict && credits_out_zero_since >= 0.0 && $realtime - credits_out_zero_since > 40.0 * tick
         && index >= max_delivered_index + 6 + WINDOW) begin
       return ANSWER_REFUSAL;
     end
-    if (light_traffic(m) && index - (released + 1) < WINDOW - 8 && $realtime - sender_start_time > 100.0) begin
+    if (light_traffic(m) && index - (released + 1) < WINDOW - 8 && $realtime - sender_start_time > 100.0 * tick) begin
       return ANSWER_ACK;
     end
     return ANSWER_EITHER;
@@ -933,12 +979,13 @@ module wce_top_tb;
     predictions[awaiting_expected[item]]++;
     awaiting_optional[item] = 1'b0;
     awaiting_crafted[item] = entry.crafted;
+    awaiting_spare[item] = entry.spare;
     awaiting_ignore[item] = entry.sequenced && !entry.crafted && chance(ignore_rate);
     awaiting_complete[item] = $realtime;
     awaiting_deadline[item] = $realtime + 17.5 * module_clock_ns(m);
     awaiting_released[item] = entry.sequenced && !entry.crafted && is_current(entry.id)
                               && created - (entry.id - epoch_base) <= WINDOW
-                       && entry.id - epoch_base <= released_index_at($realtime - 40.0);
+                       && entry.id - epoch_base <= released_index_at($realtime - 40.0 * tick);
     if (awaiting_expected[item] == ANSWER_REFUSAL && stall_predict) begin
       predicted_refusals++;
     end
@@ -956,6 +1003,9 @@ module wce_top_tb;
   endfunction
 
   function automatic void awaiting_pop(input int m);
+    if (awaiting_spare[m*AWAITING + awaiting_head[m]]) begin
+      spares_in_flight--;
+    end
     awaiting_head[m] = (awaiting_head[m] + 1) % AWAITING;
     awaiting_count[m]--;
   endfunction
@@ -973,26 +1023,46 @@ module wce_top_tb;
     end
   endfunction
 
-  function automatic bit replay_seq_known(input int m, input logic [11:0] seq);
-    if (seq == 12'd0) begin
-      return 1'b1;
+  function automatic void note_ack(input int m, input logic [11:0] seq, input int write_kind);
+    for (int k = HISTORY - 1; k > 0; k--) begin
+      ack_history[m*HISTORY + k] = ack_history[m*HISTORY + k - 1];
+      ack_history_kind[m*HISTORY + k] = ack_history_kind[m*HISTORY + k - 1];
     end
-    for (int k = 0; k < 4; k++) begin
-      if (ack_history[m*4 + k] == seq) begin
-        return 1'b1;
+    ack_history[m*HISTORY] = seq;
+    ack_history_kind[m*HISTORY] = write_kind;
+    if (ack_history_count[m] < HISTORY) begin
+      ack_history_count[m]++;
+    end
+  endfunction
+
+  // The replay request names the last flit written to the FIFO by this module since its reset, or
+  // 0 before the first.
+  function automatic bit replay_seq_known(input int m, input logic [11:0] seq);
+    int entry;
+    for (int k = 0; k < ack_history_count[m]; k++) begin
+      entry = m*HISTORY + k;
+      if (ack_history_kind[entry] != WRITE_NOT) begin
+        if (ack_history[entry] == seq) begin
+          return 1'b1;
+        end
+        if (ack_history_kind[entry] == WRITE_SURE) begin
+          return 1'b0;
+        end
       end
     end
-    return 1'b0;
+    return ack_history_count[m] == HISTORY || seq == 12'd0;
   endfunction
 
   function automatic void take_answer(input int m, input int item, input logic [1:0] kind, input logic [11:0] seq);
     int id;
     int place;
     bit fresh;
+    bit fresh_first;
     real timeout;
     id = awaiting_id[item];
     place = (id >= 0) ? ring_slot(id) : 0;
     fresh = id >= 0 && !awaiting_crafted[item] && is_current(id) && !flit_acked[place];
+    fresh_first = id >= 0 && !awaiting_crafted[item] && is_current(id) && flit_first_word[place] < 0.0;
     timeout = awaiting_complete[item] + 48.0 * module_clock_ns(m);
     if (awaiting_ignore[item]) begin
       ignored_answers++;
@@ -1002,7 +1072,7 @@ module wce_top_tb;
       SB_REPLAY: begin
         replay_words[m]++;
         if (!replay_seq_known(m, seq)) begin
-          fail($sformatf("module %0d: replay request names seq %0d, which was not among the last acknowledgements", m, seq));
+          fail($sformatf("module %0d: replay request names seq %0d, which is not the last flit this module wrote to its FIFO", m, seq));
         end
         if (id >= 0 && is_current(id) && flit_force_module[place] == m) begin
           if (flit_replays[place] == 1 && flit_replay_seq[place] != seq) begin
@@ -1020,16 +1090,27 @@ module wce_top_tb;
       SB_ACK: begin
         ack_words[m]++;
         last_ack_time[m] = $realtime;
-        for (int k = 3; k > 0; k--) begin
-          ack_history[m*4 + k] = ack_history[m*4 + k - 1];
+        if (awaiting_crafted[item]) begin
+          note_ack(m, seq, (awaiting_expected[item] == ANSWER_ACK) ? WRITE_NOT : WRITE_EITHER);
+        end else if (awaiting_released[item]) begin
+          note_ack(m, seq, WRITE_NOT);
+        end else if (fresh_first) begin
+          note_ack(m, seq, WRITE_SURE);
+        end else begin
+          note_ack(m, seq, WRITE_EITHER);
         end
-        ack_history[m*4] = seq;
         if (awaiting_expected[item] == ANSWER_REFUSAL) begin
           fail($sformatf("module %0d: ack for seq %0d, where the acceptance table gives a refusal (flit completed at %0.3f ns)",
                          m, seq, awaiting_complete[item]));
         end
         if (id == dropped_id && id >= 0) begin
           dropped_resend_acks++;
+        end
+        if (id >= 0 && !awaiting_crafted[item] && is_current(id) && flit_acked[place]) begin
+          repeat_acks++;
+        end
+        if (awaiting_spare[item]) begin
+          last_progress = $realtime;
         end
         if (id >= 0 && !awaiting_crafted[item] && is_current(id)) begin
           if (flit_first_word[place] < 0.0) begin
@@ -1122,6 +1203,47 @@ module wce_top_tb;
     end
   endfunction
 
+  // CORE READY TIMING
+  // The release of core_rst_n reaches the module clock at the second edge through the
+  // synchronizer, or at once in test mode, where resets follow their pins. core_ready then stays
+  // low over the next 64 edges, so the registered sideband shows it high from edge 67 (65 in test
+  // mode) at the earliest, counting the first module clock edge after the release as edge 1.
+  localparam int READY_SETTLE = 64;
+  localparam int READY_LATEST = 72;
+
+  int ready_edges [4] = '{default: 0};   // module clock edges since core_rst_n rose
+  bit ready_exact [4] = '{default: 1'b0};
+  real module_edge_time [4] = '{default: -1.0};
+
+  function automatic void note_core_release();
+    for (int m = 0; m < 4; m++) begin
+      ready_edges[m] = 0;
+      ready_exact[m] = !phy_half[m] && !rate_half[m] && sideband_settled[m] && $realtime - module_edge_time[m] > 0.02;
+    end
+  endfunction
+
+  function automatic void check_ready_rise(input int m);
+    int earliest;
+    earliest = (test_mode ? 0 : 2) + READY_SETTLE + 1;
+    if (!ready_exact[m]) begin
+      // A release within 20 ps of an edge may be taken on either side of it.
+      if ($realtime < core_reset_rise + real'(earliest - 2) * module_clock_ns(m)) begin
+        fail($sformatf("module %0d: core_ready rose %0.1f ns after the core reset ended, sooner than %0d module clocks",
+                       m, $realtime - core_reset_rise, earliest - 1));
+      end
+      return;
+    end
+    if (ready_edges[m] < earliest) begin
+      fail($sformatf("module %0d: core_ready rose at module clock edge %0d after the core reset ended, edge %0d is the earliest",
+                     m, ready_edges[m], earliest));
+    end
+    if (ready_edges[m] > READY_LATEST) begin
+      fail($sformatf("module %0d: core_ready rose at module clock edge %0d after the core reset ended, later than edge %0d",
+                     m, ready_edges[m], READY_LATEST));
+    end
+    ready_rises[m]++;
+  endfunction
+
   function automatic void sideband_sample(input int m);
     logic [15:0] word;
     real period;
@@ -1136,16 +1258,14 @@ module wce_top_tb;
 
     // core_ready
     if (word[12] != ready_seen[m]) begin
-      if (!word[12] && core_rst_n && $realtime - core_reset_fall > 30.0) begin
+      if (!word[12] && core_rst_n && $realtime - core_reset_fall > 30.0 * tick) begin
         fail($sformatf("module %0d: core_ready fell with no core reset", m));
       end
       if (word[12] && !core_rst_n) begin
         fail($sformatf("module %0d: core_ready rose while core_rst_n is low", m));
       end
-      // one module clock for the reset synchronizer, then the 64 of the interface
-      if (word[12] && core_rst_n && $realtime < core_reset_rise + 65.0 * period) begin
-        fail($sformatf("module %0d: core_ready rose %0.1f ns after the core reset ended, sooner than 64 module clocks",
-                       m, $realtime - core_reset_rise));
+      if (word[12] && core_rst_n) begin
+        check_ready_rise(m);
       end
       ready_seen[m] = word[12];
       ready_reported[m] = 1'b0;
@@ -1155,13 +1275,16 @@ module wce_top_tb;
       ready_reported[m] = 1'b1;
       fail($sformatf("module %0d: core_ready still high %0.1f ns into a core reset", m, $realtime - core_reset_fall));
     end
-    if (!word[12] && core_rst_n && $realtime > core_reset_rise + 400.0 * period && !ready_reported[m]) begin
+    if (!word[12] && core_rst_n && !ready_reported[m]
+        && (ready_exact[m] ? ready_edges[m] > READY_LATEST : $realtime > core_reset_rise + real'(READY_LATEST + 1) * module_clock_ns(m))) begin
       ready_reported[m] = 1'b1;
-      fail($sformatf("module %0d: core_ready still low %0.1f ns after the core reset ended", m, $realtime - core_reset_rise));
+      fail($sformatf("module %0d: core_ready still low %0d module clocks after the core reset ended", m, ready_edges[m]));
     end
 
     // module reset
-    if (!phy_rst_n[m] && $realtime > phy_reset_fall[m] + 8.0 * period && word[15:13] != 3'b000 && !idle_reported[m]) begin
+    // In test mode the reset acts at the first edge, with no synchronizer.
+    if (!phy_rst_n[m] && $realtime > phy_reset_fall[m] + (test_mode ? 2.0 : 8.0) * period && word[15:13] != 3'b000
+        && !idle_reported[m]) begin
       idle_reported[m] = 1'b1;
       fail($sformatf("module %0d: sideband %h during a module reset, where idle with rfd low is required", m, word));
     end
@@ -1206,6 +1329,16 @@ module wce_top_tb;
         #(real'(module_period_ps[m]) / 1000.0);
         phy_half_clk[m] = 1'b0;
         #(real'(module_period_ps[m]) / 1000.0);
+      end
+    end
+
+    always @(posedge phy_full_clk[m]) begin
+      module_edge_time[m] = $realtime;
+      if (core_rst_n && ready_edges[m] < 1000) begin
+        ready_edges[m]++;
+      end
+      if (core_rst_n && $realtime - core_reset_rise < 0.02) begin
+        ready_exact[m] = 1'b0;
       end
     end
 
@@ -1377,15 +1510,15 @@ module wce_top_tb;
     group = 0;
     for (int j = 1; j <= 3 && index - j >= 0; j++) begin
       other_place = ring_slot(id_at(index - j));
-      if (flit_ack_time[other_place] < 0.0 || flit_ack_time[other_place] > flit_ack_complete[place] - 20.0) begin
-        if (flit_ack_time[other_place] < 0.0 || flit_ack_time[other_place] > flit_ack_time[place] + 2.0
+      if (flit_ack_time[other_place] < 0.0 || flit_ack_time[other_place] > flit_ack_complete[place] - 20.0 * tick) begin
+        if (flit_ack_time[other_place] < 0.0 || flit_ack_time[other_place] > flit_ack_time[place] + 2.0 * tick
             || flit_ack_module[other_place] == flit_ack_module[place]) begin
           return;
         end
         group++;
       end
     end
-    if (index >= 4 && ack_prefix[(index - 4) % 8] > flit_ack_complete[place] - 20.0) begin
+    if (index >= 4 && ack_prefix[(index - 4) % 8] > flit_ack_complete[place] - 20.0 * tick) begin
       return;
     end
     bound = 18.0 * full_ns(flit_ack_module[place]) + real'(15 + group) * core_ns();
@@ -1405,6 +1538,7 @@ module wce_top_tb;
 
   function automatic void flit_done(input int index);
     flits_done++;
+    flit_delivered[ring_slot(id_at(index))] = $realtime;
     latency_check(index);
     pass_flit(index);
   endfunction
@@ -1577,9 +1711,9 @@ module wce_top_tb;
     if (credit_mode != CREDIT_FREE) begin
       last_progress = $realtime;
     end
-    if (checks_on && sender_active && (oldest_unacked < created || !doorbell_done()) && $realtime - last_progress > 4000.0) begin
+    if (checks_on && sender_active && (oldest_unacked < created || !doorbell_done()) && $realtime - last_progress > 4000.0 * tick) begin
       last_progress = $realtime;
-      fail($sformatf("no acknowledgement or beat for 4 us with %0d flits created, %0d acknowledged in order, %0d delivered",
+      fail($sformatf("no acknowledgement or beat for 4000 core cycles with %0d flits created, %0d acknowledged in order, %0d delivered",
                      created, oldest_unacked, doorbell_index));
     end
   end
@@ -1603,7 +1737,7 @@ module wce_top_tb;
     real limit;
     id = new_config_flit(8'h00, 64'(select));
     index = id - epoch_base;
-    limit = $realtime + 3000.0;
+    limit = $realtime + 3000.0 * tick;
     while ($realtime < limit && is_current(id) && oldest_unacked <= index) begin
       @(negedge core_clk);
     end
@@ -1616,7 +1750,7 @@ module wce_top_tb;
 
   // Every ack after the first one of a flit is a FIFO write unless the flit had been released when
   // the copy was checked. A copy counts surely when some flit up to it was not yet written at the
-  // latest time of the check, and not at all when the flit was released 40 ns before it arrived.
+  // latest time of the check, and not at all when the flit was released 40 core cycles before it arrived.
   function automatic void duplicate_bounds(output int low, output int high);
     real first_written [RING];
     real latest;
@@ -1742,6 +1876,12 @@ module wce_top_tb;
       fail($sformatf("%s: status word 7 is %h", label, word));
     end
     for (int m = 0; m < 4; m++) begin
+      if (ack_words[m] == 0) begin
+        fail($sformatf("%s: module %0d never acknowledged a flit", label, m));
+      end
+      if (ready_rises[m] == 0) begin
+        fail($sformatf("%s: module %0d showed no rise of core_ready that could be timed to the edge", label, m));
+      end
       if (phy_up[m] && !previous_word[m][13]) begin
         fail($sformatf("%s: module %0d shows rfd low with its FIFO empty", label, m));
       end
@@ -1752,7 +1892,7 @@ module wce_top_tb;
   task automatic drain(input string label);
     real limit;
     traffic_enable = 1'b0;
-    limit = $realtime + 8000.0;
+    limit = $realtime + 8000.0 * tick;
     while ($realtime < limit && !(sender_active && oldest_unacked == created && doorbell_done())) begin
       @(negedge core_clk);
     end
@@ -1765,7 +1905,7 @@ module wce_top_tb;
 
   task automatic wait_sender(input string label);
     real limit;
-    limit = $realtime + 3000.0;
+    limit = $realtime + 3000.0 * tick;
     while ($realtime < limit && !sender_active) begin
       @(negedge core_clk);
     end
@@ -1777,7 +1917,7 @@ module wce_top_tb;
 
   task automatic wait_trained(input int m);
     real limit;
-    limit = $realtime + 2000.0;
+    limit = $realtime + 2000.0 * tick;
     while ($realtime < limit && !phy_trained[m]) begin
       @(negedge core_clk);
     end
@@ -1791,7 +1931,7 @@ module wce_top_tb;
     int count;
     real limit;
     count = ack_words[m];
-    limit = $realtime + 2000.0;
+    limit = $realtime + 2000.0 * tick;
     while ($realtime < limit && ack_words[m] == count) begin
       @(negedge phy_full_clk[m]);
     end
@@ -1816,33 +1956,63 @@ module wce_top_tb;
     end
   endtask
 
+  // In test mode the resets reach the flops without a synchronizer, so their edges are kept a
+  // nanosecond after a falling edge of scan_clk.
+  task automatic clear_of_edges();
+    if (test_mode) begin
+      @(negedge scan_clk);
+      #(1.0);
+    end
+  endtask
+
+  // Keeps a release of core_rst_n 50 ps clear of every module clock edge, so that the rise of
+  // core_ready can be timed to the edge.
+  task automatic avoid_module_edges();
+    bit near;
+    do begin
+      near = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        if ($realtime - module_edge_time[m] < 0.05 || module_edge_time[m] + full_ns(m) - $realtime < 0.05) begin
+          near = 1'b1;
+        end
+      end
+      if (near) begin
+        #(0.1);
+      end
+    end while (near);
+  endtask
+
   task automatic core_reset(input real length);
+    clear_of_edges();
     core_rst_n = 1'b0;
     core_reset_fall = $realtime;
     core_resets++;
     #(length);
+    clear_of_edges();
+    avoid_module_edges();
     core_rst_n = 1'b1;
     core_reset_rise = $realtime;
+    note_core_release();
   endtask
 
   task automatic module_reset(input int m, input real length);
+    clear_of_edges();
     phy_rst_n[m] = 1'b0;
     phy_reset_fall[m] = $realtime;
     idle_reported[m] = 1'b0;
     phy_down(m);
     #(length);
+    clear_of_edges();
     phy_rst_n[m] = 1'b1;
     clear_pending(m);
-    for (int k = 0; k < 4; k++) begin
-      ack_history[m*4 + k] = '0;
-    end
+    ack_history_count[m] = 0;
 
     // at half rate the switch first returns from the full leg
     if (phy_half[m]) begin
       #(24.0);
     end
     resend_on_train[m] = 1'b1;
-    phy_start[m] = 1'b1;
+    phy_quiet[m] = rand_range(9, 12);
   endtask
 
   task automatic all_resets(input real length, input bit start_checks);
@@ -1858,20 +2028,25 @@ module wce_top_tb;
     #(length / 2.0);
     checks_on = checks_on | start_checks;
     #(length / 2.0);
+    if (start_checks) begin
+      avoid_module_edges();
+    end
     core_rst_n = 1'b1;
     core_reset_rise = $realtime;
+    note_core_release();
     for (int m = 0; m < 4; m++) begin
       phy_rst_n[m] = 1'b1;
       clear_pending(m);
+      ack_history_count[m] = 0;
       resend_on_train[m] = 1'b1;
-      phy_start[m] = 1'b1;
+      phy_quiet[m] = rand_range(9, 12);
     end
   endtask
 
   task automatic rate_change(input int m, input bit half, input bit quick);
     real limit;
     phy_drain[m] = 1'b1;
-    limit = $realtime + 500.0;
+    limit = $realtime + 500.0 * tick;
     while ($realtime < limit && phy_up[m]) begin
       @(negedge phy_full_clk[m]);
     end
@@ -1879,8 +2054,10 @@ module wce_top_tb;
       fail($sformatf("module %0d did not drain for its rate change", m));
     end
 
-    // quick: the rate moves while the last flits are still in the receive pipeline
-    if (!quick) begin
+    // quick: the rate moves 17 ns after rx_valid fell, with the last flits still in the receive pipeline
+    if (quick) begin
+      #(17.0);
+    end else begin
       #(20.0 * module_clock_ns(m));
     end
     for (int k = 0; k < awaiting_count[m]; k++) begin
@@ -1923,14 +2100,16 @@ module wce_top_tb;
       checks_on = 1'b1;
       for (int m = 0; m < 4; m++) begin
         phy_rst_n[m] = 1'b1;
-        phy_start[m] = 1'b1;
+        phy_quiet[m] = same_base ? 9 : rand_range(9, 12);
         if (!same_base) begin
           #(0.37);
         end
       end
       #(3.0);
+      avoid_module_edges();
       core_rst_n = 1'b1;
       core_reset_rise = $realtime;
+      note_core_release();
     end
     wait_sender("bring-up");
     for (int m = 0; m < 4; m++) begin
@@ -1955,7 +2134,7 @@ module wce_top_tb;
     for (int k = 2; k < count; k++) begin
       flit_strict[ring_slot(id_at(first + k))] = 1'b1;
     end
-    limit = $realtime + 4000.0;
+    limit = $realtime + 4000.0 * tick;
     acked = 0;
     while ($realtime < limit && acked < count - 1) begin
       @(negedge core_clk);
@@ -2016,6 +2195,7 @@ module wce_top_tb;
 
   task automatic core_reset_inflight(input real length);
     real fall;
+    clear_of_edges();
     core_rst_n = 1'b0;
     core_reset_fall = $realtime;
     core_resets++;
@@ -2031,6 +2211,7 @@ module wce_top_tb;
     wait_until(fall + length);
     core_rst_n = 1'b1;
     core_reset_rise = $realtime;
+    note_core_release();
   endtask
 
   // RUNS
@@ -2091,6 +2272,29 @@ module wce_top_tb;
     if (old_copies == 0 || other_copies == 0 || ignored_answers == 0 || replay_words.sum() == 0) begin
       fail("replay: a fault kind was never exercised");
     end
+
+    // Lock lost on every module with the flit in transit cut after 0 to 3 words. A cut flit gives
+    // no sideband word, and every flit that ended before the cut still gets its own.
+    set_traffic(1, 3, 20, 0, 4, 30, 8, 10);
+    bad_crc_rate = 10;
+    traffic_enable = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      for (int m = 0; m < 4; m++) begin
+        lock_cut[m] = (k + m) % 4;
+        while (lock_cut[m] >= 0) begin
+          @(negedge phy_full_clk[m]);
+        end
+        wait_trained(m);
+        #(real'(rand_range(10, 60)));
+      end
+    end
+    bad_crc_rate = 0;
+    drain("lock losses");
+    for (int m = 0; m < 4; m++) begin
+      if (lock_losses[m] != 8) begin
+        fail($sformatf("replay: module %0d lost its lock %0d times, 8 were planned", m, lock_losses[m]));
+      end
+    end
     check_status("replay", 1'b0, 1'b1);
   endtask
 
@@ -2132,40 +2336,43 @@ module wce_top_tb;
     drain("full window");
     check_module_counters("refusal", 1'b1);
 
-    // window edges, with rel_ptr at rest
+    // window edges on every module, with rel_ptr at rest: d = W - 4 to W + 3 and 4096 - W - 4 to
+    // 4096 - W + 3, the in-window ones from real flits that every module must take
     read_baseline(1'b0);
     wait_cycles(100);
     next = created;
-    for (int m = 0; m < 4; m++) begin
-      body = {random_data(), flit_header(12'(next + WINDOW + m), KIND_WRITE, 8'd1, 2'd3, 16'($urandom), 22'($urandom))};
-      push_forced(m, crafted_copy(body, ANSWER_REFUSAL));
-      body = {random_data(), flit_header(12'(next + SEQ_SPACE - WINDOW - 1 - m), KIND_WRITE, 8'd1, 2'd3, 16'($urandom),
-                                         22'($urandom))};
-      push_forced(m, crafted_copy(body, ANSWER_REFUSAL));
-      body = {random_data(), flit_header(12'(next + 2048 + m), KIND_CONFIG, 8'd1, 2'd3, 16'($urandom), 22'($urandom))};
-      push_forced(m, crafted_copy(body, ANSWER_REFUSAL));
-      if (next >= WINDOW) begin
-        push_forced(m, crafted_copy(flit_body[ring_slot(id_at(next - WINDOW + m))], ANSWER_ACK));
-      end
-      window_expected[m] = 3;
-    end
-    #(200.0);
-
-    // the newest number the window rule allows, sent first
     for (int k = 0; k < WINDOW; k++) begin
       void'(generate_flit());
-      flit_hold[ring_slot(id_at(next + k))] = (k < WINDOW - 1);
+      flit_hold[ring_slot(id_at(next + k))] = 1'b1;
+      flit_must_ack[ring_slot(id_at(next + k))] = k >= WINDOW - 4;
     end
-    flit_must_ack[ring_slot(id_at(next + WINDOW - 1))] = 1'b1;
-    #(200.0);
-    if (!flit_acked[ring_slot(id_at(next + WINDOW - 1))]) begin
-      fail("refusal: the flit at the window edge was not acknowledged");
+    for (int m = 0; m < 4; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        push_forced(m, stored_entry(id_at(next + WINDOW - 4 + k)));
+        body = {random_data(), flit_header(12'(next + WINDOW + k), KIND_WRITE, 8'd1, 2'd3, 16'($urandom), 22'($urandom))};
+        push_forced(m, crafted_copy(body, ANSWER_REFUSAL));
+        body = {random_data(), flit_header(12'(next + SEQ_SPACE - WINDOW - 4 + k), KIND_WRITE, 8'd1, 2'd3, 16'($urandom),
+                                           22'($urandom))};
+        push_forced(m, crafted_copy(body, ANSWER_REFUSAL));
+        if (next >= WINDOW) begin
+          push_forced(m, crafted_copy(flit_body[ring_slot(id_at(next - WINDOW + k))], ANSWER_ACK));
+        end
+      end
+      body = {random_data(), flit_header(12'(next + 2048 + m), KIND_CONFIG, 8'd1, 2'd3, 16'($urandom), 22'($urandom))};
+      push_forced(m, crafted_copy(body, ANSWER_REFUSAL));
+      window_expected[m] = 9;
     end
-    for (int k = 0; k < WINDOW - 1; k++) begin
+    #(300.0);
+    for (int k = WINDOW - 4; k < WINDOW; k++) begin
+      if (!flit_acked[ring_slot(id_at(next + k))]) begin
+        fail($sformatf("refusal: the flit at d = %0d was not acknowledged", k));
+      end
+    end
+    for (int k = 0; k < WINDOW - 4; k++) begin
       flit_hold[ring_slot(id_at(next + k))] = 1'b0;
     end
     drain("window edge");
-    check_status("refusal", 1'b1, 1'b1);
+    check_status("refusal", 1'b0, 1'b1);
   endtask
 
   task automatic run_coalesce();
@@ -2491,6 +2698,154 @@ module wce_top_tb;
     check_status("reorder", 1'b0, 1'b1);
   endtask
 
+  // Holds back the next flit and fills the window behind it, then sends copies of the stored
+  // flits until exactly count more have been acknowledged. With rel_ptr held, every such copy is
+  // written to a FIFO and dropped at the top as a duplicate.
+  int held_index = -1;
+
+  task automatic duplicate_burst(input int count, input int stored);
+    int first_repeat;
+    int acked;
+    int target;
+    int module_next;
+    real limit;
+    copy_t copy;
+    drain("before the duplicates");
+    held_index = created;
+    for (int k = 0; k < stored; k++) begin
+      void'(generate_flit());
+    end
+    flit_hold[ring_slot(id_at(held_index))] = 1'b1;
+    limit = $realtime + 2000.0;
+    acked = 0;
+    while ($realtime < limit && acked < stored - 1) begin
+      @(negedge core_clk);
+      acked = 0;
+      for (int k = 1; k < stored; k++) begin
+        acked += int'(flit_acked[ring_slot(id_at(held_index + k))]);
+      end
+    end
+    if (acked < stored - 1) begin
+      fail("duplicates: the flits behind the held one were not all acknowledged");
+    end
+
+    first_repeat = repeat_acks;
+    target = first_repeat + count;
+    module_next = 0;
+    limit = $realtime + 4.0 * real'(count) + 2000.0;
+    while ($realtime < limit && repeat_acks < target) begin
+      while (spares_in_flight < 64 && repeat_acks + spares_in_flight < target) begin
+        copy = stored_entry(id_at(held_index + rand_range(1, stored - 1)));
+        copy.spare = 1'b1;
+        push_forced(module_next, copy);
+        module_next = (module_next + 1) % 4;
+        spares_in_flight++;
+      end
+      @(negedge core_clk);
+    end
+    if (repeat_acks != target) begin
+      fail($sformatf("duplicates: %0d copies were acknowledged, %0d were planned", repeat_acks - first_repeat, count));
+    end
+    wait_cycles(100);
+  endtask
+
+  // The duplicate counter is taken to 65535, the top of its low half, then a core reset must
+  // clear it and three more duplicates must read as three.
+  task automatic run_duplicates();
+    logic [63:0] word;
+    set_traffic(3, 3, 0, 0, 8, 32, 8, 0);
+    credit_cap = 64;
+    bring_up(1'b0);
+
+    // status_select 0 keeps word 0 on the status port while rel_ptr is held
+    read_status(0, word);
+    duplicate_burst(65535, WINDOW / 2);
+    if (status[63:32] != 32'd65535) begin
+      fail($sformatf("duplicates: status word 0 counts %0d duplicates, 65535 were sent", status[63:32]));
+    end
+    $display("INFO duplicates: %0d duplicates counted before the core reset", status[63:32]);
+
+    // the held flits are lost with the reset
+    core_reset(30.0);
+    wait_sender("duplicates");
+    wait_cycles(20);
+    if (status != 64'd0) begin
+      fail($sformatf("duplicates: status word 0 is %h after the core reset", status));
+    end
+    duplicate_burst(3, 8);
+    if (status[63:32] != 32'd3) begin
+      fail($sformatf("duplicates: status word 0 counts %0d duplicates after the core reset, 3 were sent", status[63:32]));
+    end
+    flit_hold[ring_slot(id_at(held_index))] = 1'b0;
+    drain("duplicates");
+    read_baseline(1'b0);
+    check_status("duplicates", 1'b0, 1'b1);
+  endtask
+
+  // Test mode: every clock root takes scan_clk and the resets follow their pins, which is all
+  // that the interface promises. This run holds the block to its functional rules with scan_clk
+  // as every clock, and the bench's own clocks in phase with it. The block is then synchronous,
+  // and the four modules are one partition placed four times, so an isolated flit must take the
+  // same number of cycles to its answer and to the doorbell port on every module.
+  task automatic run_test_mode();
+    int id;
+    int place;
+    int answer;
+    int delivery;
+    int answer_reference;
+    int delivery_reference;
+    set_traffic(1, 3, 20, 0, 4, 30, 8, 10);
+    credit_cap = 32;
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    #(300.0 * tick);
+    drain("test mode traffic");
+
+    // isolated flits on every module
+    set_traffic(3, 3, 0, 0, 1, 1, 8, 0);
+    answer_reference = -1;
+    delivery_reference = -1;
+    for (int k = 0; k < 6; k++) begin
+      for (int m = 0; m < 4; m++) begin
+        id = generate_flit();
+        place = ring_slot(id);
+        flit_force_module[place] = m;
+        drain("isolated flit");
+        answer = int'((flit_ack_time[place] - flit_ack_complete[place]) / tick);
+        delivery = int'((flit_delivered[place] - flit_ack_complete[place]) / tick);
+        if (answer_reference < 0) begin
+          answer_reference = answer;
+          delivery_reference = delivery;
+          $display("INFO test_mode: an isolated flit is answered %0d cycles and delivered %0d cycles after its last word",
+                   answer, delivery);
+        end
+        if (answer != answer_reference || delivery != delivery_reference) begin
+          fail($sformatf("test_mode: an isolated flit on module %0d was answered after %0d cycles and delivered after %0d, the first one on module 0 after %0d and %0d",
+                         m, answer, delivery, answer_reference, delivery_reference));
+        end
+      end
+    end
+
+    // every module reset alone, then a core reset, in mid-traffic
+    set_traffic(1, 3, 20, 0, 4, 30, 8, 10);
+    traffic_enable = 1'b1;
+    for (int m = 0; m < 4; m++) begin
+      #(real'(rand_range(20, 40)) * tick);
+      module_reset(m, 60.0);
+      wait_trained(m);
+    end
+    #(100.0 * tick);
+    core_reset_inflight(60.0);
+    wait_sender("test mode core reset");
+    #(200.0 * tick);
+    drain("test mode resets");
+    read_baseline(1'b0);
+    traffic_enable = 1'b1;
+    #(200.0 * tick);
+    drain("after the test mode resets");
+    check_status("test_mode", 1'b1, 1'b1);
+  endtask
+
   // RUN SELECTION
   task automatic configure_run();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2521,6 +2876,25 @@ module wce_top_tb;
       "replay": begin
         skew_limit = '{7, 7, 4, 7};
         delay_len = '{0, 1, 2, 1};
+      end
+      "duplicates": begin
+        run_limit_ns = 120000.0;
+        for (int m = 0; m < 4; m++) begin
+          module_period_ps[m] = 1000;
+        end
+      end
+      "test_mode": begin
+        // Test mode selects scan_clk for every clock root, so the bench's clocks are lined up with it.
+        test_mode = 1'b1;
+        nominal_core_ps = 10000;
+        core_period_ps = 10000;
+        core_start_ps = 5000;
+        tick = 10.0;
+        run_limit_ns = 300000.0;
+        for (int m = 0; m < 4; m++) begin
+          module_period_ps[m] = 10000;
+          module_start_ps[m] = 5000;
+        end
       end
       "reorder": begin
         same_base = 1'b1;
@@ -2592,6 +2966,8 @@ module wce_top_tb;
       "reset_min_module": run_reset_min_module();
       "rate": run_rate();
       "reorder": run_reorder();
+      "duplicates": run_duplicates();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
