@@ -7,6 +7,8 @@ read_sdc $::env(FLOW_SDC)
 # The target density sits above the 53% that the cells fill here, so that
 # related logic stays together, and low enough to leave every bin room for
 # the tree and repair buffers.
+# The routability model reads the routing layers, so they are set first.
+set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -timing_driven -routability_driven -density 0.66
 
 # CLOCK ROOTS

@@ -49,6 +49,22 @@ for {set strip 0} {$strip < 3} {incr strip} {
 }
 lappend chains $core_flops
 
+# TIED OUTPUTS
+# The RTL ties scan_out low, and synthesis shares one tie net among all four
+# ports. Each port gets a net of its own, so that its chain's output buffer
+# drives that port alone. The old net is renamed, because a net that keeps a
+# port's name is written out as a second driver of that port.
+foreach chain {0 1 2 3} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+    $port connect [odb::dbNet_create $block scan_out_${chain}_net]
+  }
+  if {[$net getName] eq "scan_out\[$chain\]"} {
+    $net rename scan_tie_${chain}
+  }
+}
+
 # STITCH
 # Bands of 5 um keep each link short without long runs back along a row.
 set chain 0
