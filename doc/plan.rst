@@ -88,9 +88,12 @@ for lack of space, because the acceptance test has already reserved the
 slot, so the round trip does not grow with skew or with a credit stall. At
 half rate flits arrive every 8 ns and the margin is larger.
 
-A FIFO read by ``flit_read`` in cycle T shows its next head from cycle T+2,
-so one FIFO is read at most every other cycle. That is twice its arrival
-rate at full rate.
+A FIFO read by ``flit_read`` in cycle T shows its next head at its pins from
+cycle T+2, and the top's copy of the head registers shows it from T+3. The
+top therefore reads one FIFO at most every fourth cycle, which equals its
+arrival rate at full rate. The sustained workload stripes sequence numbers
+over the four modules in turn, so each FIFO is read exactly once in four
+cycles and the block still delivers one flit a cycle.
 
 Top ``wce_top``
 ---------------
@@ -102,12 +105,15 @@ Merge before the read
 ~~~~~~~~~~~~~~~~~~~~~
 
 The merge waits in the FIFOs, not after them. In each cycle the merge
-control takes the four ``head_valid`` and ``head_seq`` registers, orders the
-valid heads by ``(head_seq - rel_ptr)`` taken as a signed distance between
--W and W-1, and reads the oldest, with round-robin among modules on a tie. A
-head behind ``rel_ptr`` counts as the oldest and leaves its FIFO at once,
-to be dropped at classify. A FIFO read in the previous cycle is skipped,
-because its head registers still show the entry just read. The merge does
+control takes its registered copies of the four ``head_valid`` and
+``head_seq`` signals and orders the valid heads by the sign of
+``head_seq[i] - head_seq[j]`` (mod 4096). Every head lies within 2W of the
+others, far below half the number space, so this is the order of their
+distance from ``rel_ptr`` and keeps the pointer out of the merge path. It
+reads the oldest, with round-robin among modules on a tie. A head behind
+``rel_ptr`` counts as the oldest and leaves its FIFO at once, to be dropped
+at classify. A FIFO read in the last three cycles is skipped, because the
+top's copy of its head still shows the entry just read. The merge does
 not wait for a missing sequence number. It only orders the heads that are
 present, and the window absorbs the rest.
 
@@ -492,10 +498,52 @@ Floorplan
 Utilization here is standard-cell area (taps in, fill out) plus SRAM area,
 over the core. For the top the numerator counts the cells of both levels.
 
+Size
+~~~~
+
+The first synthesis at ``WINDOW_SLOTS`` = 256 came out off the planned
+estimates, the partition below them and the top above. We keep 256 slots,
+because it is the only size that uses the 14 macros of the plan (128 slots
+would leave one bank empty and 512 would need 28 macros), and correct the
+planned size instead. Nothing is padded or cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells (run ``synth_1``)
+     - after the tree and repair
+     - corrected plan
+   * - ``wce_link``
+     - 20,000
+     - 15,645 (2,396 um2, 4,790 flops)
+     - 18,214 (run ``route_2``)
+     - 18,000
+   * - ``wce_top`` own logic
+     - 18,000
+     - 22,711 (run ``synth_1``), 23,540 (run ``synth_5``)
+     - 23,203 placed (run ``route_5``)
+     - 24,000
+   * - whole block
+     - 98,000
+     - 86,120 (four partitions and ``synth_5``)
+     - 96,059 (four partitions at ``route_2`` and the top at ``route_5``)
+     - 96,000
+
+The partition has fewer cells than planned because its deskew and FIFO
+storage map to plain flops with little logic around them. The top has more,
+because the 448-bit bank, forward and bypass muxes and the coalescer's
+placement muxes take more gates than the estimate allowed. The locked
+planned sizes of the sign-off configurations (40,000 and 36,000) are twice
+the specification's estimates, and we note the difference without changing
+them.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The cell area is an estimate and is recomputed from the first synthesis.
+The cell area below is the estimate that sized the outline. The measured
+area is in the table above.
 
 .. list-table::
    :header-rows: 1
