@@ -1,4 +1,5 @@
-.PHONY: link-synth link-floorplan link-global-place link-place link-views
+.PHONY: link-synth link-floorplan link-global-place link-place link-views \
+        link-cts link-route link-final link-gds link-final-views link-signoff
 
 LINK_BUILD := build/wce_link
 LINK_THREADS ?= 4
@@ -61,3 +62,64 @@ link-views: link-place
 	@for corner in SS TT FF; do \
 	  FLOW_CORNER=$$corner $(call link_stage,views_$$corner,views.tcl,3_3_detail_place.odb,views/wce_link_$$corner.lib); \
 	done
+
+# CLOCK TREES AND REPAIR WITH PROPAGATED CLOCKS
+link-cts: link-place
+	@$(call link_stage,4_1_cts,cts.tcl,3_3_detail_place.odb,4_1_cts.odb)
+	@$(call link_stage,4_2_cts_repair,cts_repair.tcl,4_1_cts.odb,4_2_cts_repair.odb)
+	@$(call link_stage,4_3_scan_repair,scan_repair.tcl,4_2_cts_repair.odb,4_3_scan_repair.odb)
+	@for mode in full_rate half_rate; do for corner in SS FF; do \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE=4_3_scan_repair \
+	  $(call link_stage,cts_$${mode}_$$corner,clocks.tcl,4_3_scan_repair.odb,reports/4_3_scan_repair_clocks_$${mode}_$$corner.figures); \
+	done; done
+
+# GLOBAL AND DETAILED ROUTE
+link-route: link-cts
+	@$(call link_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb)
+	@$(call link_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
+
+# FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
+link-final: link-route
+	@FLOW_THREADS=$(LINK_THREADS) $(LINK_STAGE) -n 6_1_finish -s $(LINK_STAMPS)/6_1_finish -l $(LINK_LOGS)/6_1_finish.log \
+	  -o $(LINK_BUILD)/final.odb -o $(LINK_BUILD)/final.def -o $(LINK_BUILD)/final.v -o $(LINK_BUILD)/final.spef \
+	  -i $(LINK_BUILD)/5_2_detail_route.odb -i flow/wce_link/finish.tcl $(addprefix -i ,$(LINK_COMMON)) -- \
+	  $(LINK_OPENROAD) flow/wce_link/finish.tcl
+	@for mode in full_rate half_rate scan_shift; do for corner in SS TT FF; do \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE=final \
+	  $(call link_stage,final_$${mode}_$$corner,clocks.tcl,final.spef,reports/final_clocks_$${mode}_$$corner.figures); \
+	done; done
+
+# GDS
+# The platform's KLayout technology gives the layer map. Its LEF paths are
+# written relative to the DEF's folder, because the reader resolves them
+# from there and drops the vias of any LEF it cannot find.
+LINK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LINK_LEFS := $(LINK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(LINK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LINK_GDS_CELLS := $(foreach vt,L R SL,$(LINK_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+link-gds: link-final
+	@$(LINK_STAGE) -n 6_2_technology -s $(LINK_STAMPS)/6_2_technology -l $(LINK_LOGS)/6_2_technology.log \
+	  -o $(LINK_BUILD)/wce_link.lyt $(addprefix -i ,$(LINK_PLATFORM)/KLayout/asap7.lyt $(LINK_LEFS)) -- \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LINK_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(LINK_BUILD)/wce_link.lyt --lef-files $(LINK_LEFS) --reference-dir $(LINK_BUILD)
+	@$(LINK_STAGE) -n 6_3_gds -s $(LINK_STAMPS)/6_3_gds -l $(LINK_LOGS)/6_3_gds.log -o $(LINK_BUILD)/final.gds \
+	  $(addprefix -i ,$(LINK_BUILD)/final.def $(LINK_BUILD)/wce_link.lyt $(LINK_GDS_CELLS)) -- \
+	  klayout -zz -rd design_name=wce_link -rd in_def=$(LINK_BUILD)/final.def -rd in_files="$(LINK_GDS_CELLS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(LINK_BUILD)/final.gds -rd tech_file=$(LINK_BUILD)/wce_link.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	@$(LINK_STAGE) -n routed_picture -s $(LINK_STAMPS)/routed_picture -l $(LINK_LOGS)/routed_picture.log \
+	  -o $(LINK_BUILD)/wce_link_routed.png $(addprefix -i ,$(LINK_BUILD)/final.gds flow/wce_link/routed_png.py) -- \
+	  $(PYTHON_EXE) flow/wce_link/routed_png.py $(LINK_BUILD)/final.gds $(LINK_BUILD)/wce_link_routed.png 1200
+
+# VIEWS OF THE ROUTED PARTITION
+# Placed views stay in views/ for the top's early runs, and the routed ones
+# go to final_views/.
+link-final-views: link-final
+	@for corner in SS TT FF; do \
+	  FLOW_CORNER=$$corner $(call link_stage,final_views_$$corner,final_views.tcl,final.spef,final_views/wce_link_$$corner.lib); \
+	done
+
+# SIGN-OFF
+link-signoff: link-gds
+	signoff run signoff/wce_link.toml -j $(LINK_THREADS) --out build/signoff/wce_link

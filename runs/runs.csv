@@ -8,3 +8,34 @@ wce_link,place_2,detail_place,half_rate,0.0,0.0,37.9,,,2764.1,15673,54ffbfd
 wce_link,place_2,detail_place,scan_shift,0.0,0.0,6.2,,,2764.1,15673,54ffbfd
 wce_link,tree_trial_slvt,tree_trial,full_rate,0.0,0.0,6.1,,,2940.5,16727,54ffbfd
 wce_link,tree_trial_lvt,tree_trial,full_rate,0.0,0.0,2.2,,,2941.2,16772,54ffbfd
+wce_link,route_1,cts_repair,full_rate,0.0,0.0,8.0,,,2978.2,17782,b76ef09
+wce_link,route_1,global_route,full_rate,0.0,0.0,8.0,0,,2981.1,17821,b76ef09
+wce_link,route_1,detail_route,full_rate,,,,0,0,2981.1,17821,b76ef09
+wce_link,route_1,signoff,full_rate,0.0,0.0,4.8,0,0,2981.1,17821,b76ef09
+wce_link,route_1,signoff,scan_shift,0.0,0.0,-41.2,0,0,2981.1,17821,b76ef09
+wce_link,route_2,scan_repair,scan_shift,0.0,0.0,8.0,,,3006.9,18175,b76ef09
+wce_link,route_2,global_route,full_rate,0.0,0.0,8.0,0,,3009.7,18214,b76ef09
+wce_link,route_2,detail_route,full_rate,,,,0,0,3009.7,18214,b76ef09
+wce_link,route_2,signoff,full_rate,0.0,0.0,5.1,0,0,3009.7,18214,b76ef09
+wce_link,route_2,signoff,scan_shift,0.0,0.0,-20.8,0,0,3009.7,18214,b76ef09
+wce_top,synth_1,synth,full_rate,,,,,,3000.0,22711,54ffbfd
+wce_top,route_1,detail_place,full_rate,0.0,0.0,-111.8,,,3401.0,22847,54ffbfd
+wce_top,route_1,global_route,full_rate,,,,159094,,3401.0,22847,54ffbfd
+wce_top,route_2,detail_place,full_rate,0.0,0.0,-31.7,,,3377.9,22585,b76ef09
+wce_top,route_2,global_route,full_rate,,,,17463,,3377.9,22585,b76ef09
+wce_top,route_3,detail_place,full_rate,0.0,0.0,-29.5,,,3371.7,22469,d5c30bc
+wce_top,route_3,global_route,full_rate,,,,114,,3371.7,22469,d5c30bc
+wce_top,route_4,detail_place,full_rate,0.0,0.0,-28.7,,,3370.9,22468,d5c30bc
+wce_top,route_4,global_route,full_rate,,,,39,,3370.9,22468,d5c30bc
+wce_top,route_4b,global_route,full_rate,,,,0,,3370.9,22468,d5c30bc
+wce_top,synth_5,synth,full_rate,,,,,,3083.3,23540,36179bb
+wce_top,route_5,detail_place,full_rate,0.0,0.0,-28.8,,,3446.9,23202,36179bb
+wce_top,route_5,detail_place,half_rate,0.0,0.0,-28.8,,,3446.9,23202,36179bb
+wce_top,route_5,detail_place,scan_shift,0.0,0.0,-28.8,,,3446.9,23202,36179bb
+wce_top,route_5,global_route,full_rate,,,,0,,3446.9,23202,36179bb
+wce_link,route_3,scan_repair,scan_shift,0.0,0.0,8.0,,,3007.2,18180,b76ef09
+wce_link,route_3,global_route,full_rate,0.0,0.0,8.0,0,,3010.1,18220,b76ef09
+wce_link,route_3,detail_route,full_rate,,,,0,0,3010.1,18220,b76ef09
+wce_link,route_3,signoff,full_rate,0.0,0.0,5.1,0,0,3010.1,18220,b76ef09
+wce_link,route_3,signoff,half_rate,0.0,0.0,5.1,0,0,3010.1,18220,b76ef09
+wce_link,route_3,signoff,scan_shift,0.0,0.0,-2.0,0,0,3010.1,18220,b76ef09

@@ -87,3 +87,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after global placement"
+
+# CROSSINGS
+# The switch's leg requests each combine the rate select and the PHY reset
+# with the other leg's enable, so that a leg starts only after the other
+# has stopped. Each request then passes two falling-edge flops of its own
+# word clock. A first stage therefore sees more than one foreign signal by
+# design, which the synchroniser scheme does not allow.
+[[crossing]]
+scheme = "other"
+from = ["rate_half", "phy_rst_n", "u_clock_switch.full_enable"]
+to = ["u_clock_switch.full_stage1", "u_clock_switch.half_stage1"]
+reason = "glitch-free clock switch handshake between the two word clocks, two falling-edge stages a leg"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asynchronous core reset, released through the reset synchronizers of core_clk and the module clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n"]
+reason = "asynchronous PHY reset, synchronized on both edges into the module clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray", "u_release_pointer.pointer_gray", "u_status.crc_gray", "u_status.refusal_gray", "u_status.window_gray", "u_deskew.aligned"]
+reason = "Gray-coded FIFO pointers, release pointer and counters, each moving one bit at a time, and the link-up level, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.u_storage.entry_store[*].entry_data"]
+to = ["u_fifo.u_read.flit_data", "u_fifo.u_read.head_seq"]
+reason = "FIFO words, written before the write pointer moves and read only once its synchronized Gray copy shows the entry"

@@ -6,12 +6,16 @@ module wce_check_arm (
 );
 
   // From a random start state the checks would judge logic that no reset has
-  // cleared yet, so they wait for the first clock edge in reset. The register
-  // feeds only assertions, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // cleared yet. A reset synchronizer that starts at random can hold its
+  // output low for two edges on its own, so the checks wait for three edges
+  // in reset in a row. These registers feed only assertions, so synthesis
+  // removes them.
+  logic [2:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[1:0], !rst_n};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
