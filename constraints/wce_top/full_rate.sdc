@@ -1,0 +1,2 @@
+set rate full
+source [file join [file dirname [info script]] common.tcl]

@@ -1,0 +1,2 @@
+set rate half
+source [file join [file dirname [info script]] common.tcl]

@@ -1,0 +1,101 @@
+source $::env(FLOW_COMMON)/session.tcl
+
+open_design $build_dir/1_synth.odb SS
+read_sdc $::env(FLOW_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# STACK
+# The height is the sum of the stack from south to north: the partitions,
+# the merge channel, the macro row with a clear gap on each side, and the
+# coalescer strip along the north edge. The width is four partitions.
+set link_master [$db findMaster wce_link]
+set link_width [expr {double([$link_master getWidth]) / $dbu}]
+set link_height [expr {double([$link_master getHeight]) / $dbu}]
+set macro_master [$db findMaster fakeregfile_128x64]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+
+set channel_height 11.34            ;# merge control, classify, scoreboard, write buses
+set macro_gap 0.54                  ;# two clear rows on each side of the macro row
+set strip_height 12.69              ;# coalescer and doorbell output registers
+set pair_channel 10.044             ;# write, forward, bypass and release logic of one slice
+
+set die_width [expr {4 * $link_width}]
+set row_y [snap_up [expr {$link_height + $channel_height + $macro_gap}] $row_height]
+set die_height [snap_up [expr {$row_y + $macro_height + $macro_gap + $strip_height}] $row_height]
+puts [format "floorplan: outline %.3f x %.3f um, macro row at y = %.3f um" $die_width $die_height $row_y]
+
+# The rows stop two rows inside the die edge, so that no rail or strap end
+# reaches past it. The partitions still abut the die's south edge.
+set core_margin [expr {2 * $row_height}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SYNTHESIS BUFFERS
+# ABC sized its buffers for a guessed wire load. They go now, and
+# repair_design puts back what the placed wires need.
+remove_buffers
+
+# PARTITIONS
+# u_link0 to u_link3 abut each other and the south edge in PHY order.
+foreach module {0 1 2 3} {
+    set link [$block findInst u_link$module]
+    $link setOrient R0
+    $link setLocation [expr {round($module * $link_width * $dbu)}] 0
+    $link setPlacementStatus FIRM
+}
+
+# MACRO ROW
+# Seven pairs stand back to back. Bank 0 is mirrored so that its pins face
+# the pair channel from the west, and bank 1 faces it from the east. The
+# header slice 0 takes the middle pair, below the coalescer control and the
+# doorbell pins. West of it stand the slices with the low halves of the three
+# data chunks (1, 3, 5), east of it those with the high halves (2, 4, 6), so
+# that the coalescer's chunk shifts stay within one half of the row.
+set slice_order {1 3 5 0 2 4 6}
+set pair_width [expr {2 * $macro_width + $pair_channel}]
+set row_width [expr {7 * $pair_width}]
+set row_x [snap_up [expr {($die_width - $row_width) / 2}] $site_width]
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    if {![regexp {gen_slice\\\[(\d+)\\\]\..*u_bank([01])\.} [$inst getName] -> slice bank]} {
+        error "floorplan: macro [$inst getName] belongs to no window slice"
+    }
+    set pair_x [expr {$row_x + [lsearch $slice_order $slice] * $pair_width}]
+    if {$bank == 0} {
+        set orient MY
+        set x $pair_x
+    } else {
+        set orient R0
+        set x [expr {$pair_x + $macro_width + $pair_channel}]
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+if {$placed != 14} {
+    error "floorplan: found $placed register-file macros, expected 14"
+}
+puts [format "floorplan: macro row from x = %.3f to %.3f um" $row_x [expr {$row_x + $row_width}]]
+
+# ROWS
+# Rows keep one site from every macro and partition side and two rows from
+# their north and south edges.
+cut_rows -halo_width_x $site_width -halo_width_y $macro_gap
+
+write_db $build_dir/2_1_floorplan.odb
+report_stage 2_1_floorplan

@@ -1,0 +1,133 @@
+source $::env(FLOW_COMMON)/session.tcl
+
+open_design $build_dir/3_3_detail_place.odb SS
+read_sdc $::env(FLOW_SDC)
+
+# LAYERS
+# Signals use M2 to M7, clocks M4 to M7. A quarter of M2 to M5 is kept back
+# for the detailed router, as in the platform's own setting, where the cell
+# pins and the macro pins crowd the tracks. M6 and M7 carry only long wires
+# and their vias, and keep 15%: at a quarter, the write buses and the
+# partition data to the east merge register overflowed one track in 32 gcells
+# of the merge channel and the strip.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
+
+# Twenty rip-up passes show whether the overflow clears. The core clock is
+# still one net of 4,796 pins before its tree, and routed as one it
+# overflowed the router's 16-bit usage counter on the third rip-up pass
+# (GRT-0228). Nets of 1,000 pins and more are therefore left out, which
+# leaves out the clock alone: its tree is routed and checked after it is
+# built.
+set reports $build_dir/reports
+file mkdir $reports
+file delete -force $reports/congestion.rpt
+tee -variable route_log [list global_route -allow_congestion -verbose -congestion_iterations 20 \
+    -skip_large_fanout_nets 1000 -congestion_report_file $reports/congestion.rpt]
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    error "global route: no congestion report in the router's output"
+}
+set figures [open $reports/global_route.figures w]
+puts $figures "overflow=$overflow"
+close $figures
+puts "global route: total overflow $overflow"
+
+write_db $build_dir/5_1_global_route.odb
+
+# CONGESTION MAP
+# The console build cannot dump the router's own heat map (GUI-0072), so the
+# map is counted from the route guides: in bins of 2.16 um, the length of
+# horizontal runs (guides longer than one gcell) on M2, M4 and M6 over the
+# track length that the bin offers them after the layer adjustments. Macros
+# block M2 and M4, the partitions M2 to M6. Bins from 60 to 80% are green,
+# 80 to 100% orange, over 100% red.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {round(2.16 * $dbu)}]
+set reserve {M2 0.25 M4 0.25 M6 0.15}
+set pitch {M2 0.036 M4 0.048 M6 0.064}
+proc box_line {group box dbu} {
+    return [format "%s %.3f %.3f %.3f %.3f" $group \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+set lines [list [box_line die [$block getDieArea] $dbu]]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wce_link"} {
+        lappend lines [box_line partitions [$inst getBBox] $dbu]
+        lappend blocked [list [$inst getBBox] {M2 M4 M6}]
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend lines [box_line macros [$inst getBBox] $dbu]
+        lappend blocked [list [$inst getBBox] {M2 M4}]
+    }
+}
+
+set usage [dict create]
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {$layer ni {M2 M4 M6}} {
+            continue
+        }
+        set box [$guide getBox]
+        if {[$box dx] <= [$box dy]} {
+            continue
+        }
+        set row [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]
+        for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+            set start [expr {max([$box xMin], $column * $bin)}]
+            set end [expr {min([$box xMax], ($column + 1) * $bin)}]
+            if {$end > $start} {
+                dict incr usage $column,$row [expr {$end - $start}]
+            }
+        }
+    }
+}
+
+set busiest 0.0
+dict for {key length} $usage {
+    lassign [split $key ,] column row
+    set x [expr {$column * $bin + $bin / 2}]
+    set y [expr {$row * $bin + $bin / 2}]
+    set capacity 0.0
+    foreach layer {M2 M4 M6} {
+        set free 1
+        foreach entry $blocked {
+            lassign $entry box layers
+            if {$layer in $layers && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set free 0
+            }
+        }
+        if {$free} {
+            set tracks [expr {2.16 / [dict get $pitch $layer] * (1 - [dict get $reserve $layer])}]
+            set capacity [expr {$capacity + $tracks * $bin}]
+        }
+    }
+    if {$capacity == 0} {
+        continue
+    }
+    set ratio [expr {double($length) / $capacity}]
+    set busiest [expr {max($busiest, $ratio)}]
+    if {$ratio > 1.0} {
+        set group overflow
+    } elseif {$ratio >= 0.8} {
+        set group high
+    } elseif {$ratio >= 0.6} {
+        set group busy
+    } else {
+        continue
+    }
+    lappend lines [format "%s %.3f %.3f %.3f %.3f" $group [expr {double($column * $bin) / $dbu}] \
+        [expr {double($row * $bin) / $dbu}] [expr {double(($column + 1) * $bin) / $dbu}] [expr {double(($row + 1) * $bin) / $dbu}]]
+}
+puts [format "global route: busiest bin uses %.0f%% of its horizontal tracks" [expr {100 * $busiest}]]
+set figures [open $reports/global_route.figures a]
+puts $figures [format "busiest_horizontal_bin_pct=%.1f" [expr {100 * $busiest}]]
+close $figures
+
+set file [open $reports/congestion_boxes.txt w]
+puts $file [join $lines \n]
+close $file
