@@ -26,7 +26,8 @@ ci-link-flow:
 	$(MAKE) link-global-place
 	scripts/check_floorplan.sh build/wce_link/3_2_stitch.odb flow/wce_link/targets.tcl
 	signoff run signoff/wce_link.toml -j 3 --early build/wce_link/3_2_stitch.odb --out $(CI_BUILD)/wce_link.early
-	$(MAKE) link-views top-synth
+	$(MAKE) link-views
+	$(MAKE) top-synth
 	signoff run signoff/wce_top.toml -j 3 --early build/wce_top/1_synth.v --out $(CI_BUILD)/wce_top.early
 
 ci-link-function:

@@ -27,8 +27,8 @@ shown, and no requirement was eased. Each row names the testbench run
        unacknowledged one plus W. A late resend then lies less than W behind
        ``rel_ptr`` and is acked as already released (interface, Sender
        rules).
-     - ``model/link.m`` with a lost ack and a long resend delay,
-       ``+test=resets``, ``+test=skew_replay``
+     - ``model/link_protocol.m`` with a lost ack and a long resend delay,
+       ``+test=reset``, ``+test=replay``
    * - 2
      - No restart after a core reset alone. The sender holds 1000 to 1099 when
        ``core_rst_n`` falls. Afterwards ``rel_ptr`` is 0, so 1000 gets
@@ -38,7 +38,7 @@ shown, and no requirement was eased. Each row names the testbench run
      - The spare sideband bit becomes ``core_ready``, low in reset and until
        ``rel_ptr_sync`` has settled. The sender restarts at 0 when it rises.
        Flits acked but not released before the reset are lost, as specified.
-     - ``model/link.m`` with a core reset, ``+test=resets``
+     - ``model/link_protocol.m`` with a core reset, ``+test=reset``
    * - 3
      - Release ignored the credit, and a bypassed flit was not stored. With
        no credit for five cycles and a beat each cycle, the four stages
@@ -49,7 +49,7 @@ shown, and no requirement was eased. Each row names the testbench run
      - ``release = (head_ready | bypass_hit) & go``, with ``go`` a register
        from the unreserved credits. Every classified flit writes its slot and
        sets its bit, and the bypass is only a data shortcut.
-     - ``model/release.m`` with a credit hold, ``+test=credit``
+     - ``model/release_pipeline.m`` with a credit hold, ``+test=credit``
    * - 4
      - A slot read in the cycle it is written returned stale data. Slot 10 is
        stored at ``rel_ptr`` = 10. In cycle T flit 11 enters its write
@@ -61,8 +61,8 @@ shown, and no requirement was eased. Each row names the testbench run
        same or the previous cycle comes from the slice's write registers, the
        lookahead includes the classify write, and a parallel compare with
        ``rel_ptr + 1`` marks the next head.
-     - ``model/release.m`` with the macro's write and read latency,
-       ``+test=swap``
+     - ``model/release_pipeline.m`` with the macro's write and read latency,
+       ``+test=reorder``
    * - 5
      - The 9-cycle count left out the merge wait. Four flits read from four
        FIFOs in one cycle are classified in cycles 2 to 5. With module 0 one
@@ -70,7 +70,7 @@ shown, and no requirement was eased. Each row names the testbench run
      - medium
      - The merge control picks the oldest ``head_seq`` before the read and
        reads only that FIFO, so the wait is spent in the FIFOs.
-     - ``+test=swap`` with four heads ready in one cycle and the bound
+     - ``+test=reorder`` with four heads ready in one cycle and the bound
        checked at each run end
    * - 6
      - The coalescer could not merge three-chunk flits. Flit A of queue 5
@@ -142,8 +142,8 @@ shown, and no requirement was eased. Each row names the testbench run
        flits. ``core_ready`` stays low for 64 module clocks after the
        release reaches the module clock, so the old flits are refused. The
        sender restarts when all four are high (interface, Sender rules).
-     - ``model/link.m``, ``+test=resets`` with a flit in flight during the
-       core reset, ``+test=reset_min``
+     - ``model/link_protocol.m``, ``+test=reset`` with a flit in flight during the
+       core reset, ``+test=reset_min_core``
    * - S2
      - A module reset looked like a core reset to the sender. It cleared
        ``core_ready``, so the sender restarted at 0 while ``rel_ptr`` kept its
@@ -151,7 +151,7 @@ shown, and no requirement was eased. Each row names the testbench run
      - high
      - ``core_ready`` is cleared only by the core reset and kept through a
        module reset. The sender restarts only after a core reset.
-     - ``model/link.m``, ``+test=resets`` with the sender continuing after a
+     - ``model/link_protocol.m``, ``+test=reset`` with the sender continuing after a
        module reset
    * - S3
      - An asynchronous module reset could corrupt a FIFO entry or a sideband
@@ -161,8 +161,8 @@ shown, and no requirement was eased. Each row names the testbench run
      - The module reset is synchronized on both edges and every flop of the
        domain takes it on a clock edge, so a FIFO write and a sideband word
        always complete whole.
-     - ``+test=reset_min`` started in each cycle of a transfer between
-       clocks, ``+test=resets``
+     - ``+test=reset_min_core`` started in each cycle of a transfer between
+       clocks, ``+test=reset``
    * - S4
      - A replay request naming the last accepted number could hang the link.
        Flit 7 fails its CRC on module 1, flit 8 is accepted, and the resent 7
@@ -172,8 +172,8 @@ shown, and no requirement was eased. Each row names the testbench run
      - A replay request means resend every unacknowledged flit last sent on
        that module, and its seq field is for the record only. The same holds
        after each retraining (interface, Sender rules).
-     - ``model/link.m``, ``+test=swap`` with a double CRC error on one flit
-       and a later flit accepted between, ``+test=skew_replay``
+     - ``model/link_protocol.m``, ``+test=reorder`` with a double CRC error on one flit
+       and a later flit accepted between, ``+test=replay``
    * - S5
      - The release logic needed spare credits that the interface does not
        require. It released only while the credits covered every stage
@@ -181,4 +181,4 @@ shown, and no requirement was eased. Each row names the testbench run
      - medium
      - A credit is reserved for each released flit and given back when the
        flit opens no beat, so one credit is enough (plan, Credits).
-     - ``model/release.m``, ``+test=credit`` with exactly one credit granted
+     - ``model/release_pipeline.m``, ``+test=credit`` with exactly one credit granted

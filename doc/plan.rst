@@ -930,16 +930,21 @@ outside CI and fails when a model finds an error or a deadlock, or does not
 complete. Both use W = 4 and 4-bit sequence numbers, the smallest size at
 which requests collide.
 
-- ``model/link.m`` holds the link messages. It has a sender with its replay
+- ``model/link_protocol.m`` holds the link messages. It has a sender with its replay
   buffer and window rule, two modules with lossy links and sidebands, the
   acceptance table with a lagging ``rel_ptr_sync``, the top's duplicate drop
   and in-order release, and module and core resets.
-- ``model/release.m`` holds the release pipeline cycle by cycle. It covers
+- ``model/release_pipeline.m`` holds the release pipeline cycle by cycle. It covers
   the merge with its stale-head rule, classify, the scoreboard with its
   lookahead, the macro's write and read latency, forwarding, the bypass, the
   credit reservation and the release.
 
-Both check loss, duplication, order, data and deadlock.
+Both check loss, duplication, order, data and deadlock. The last runs found
+no error: the link model in 198 s (5,604,609 states) and the release model in
+158 s (678,744 states), both on two threads. Each file in
+``tests/cases/model`` breaks one rule of this specification in a copy of a
+model, and ``make model-mutants`` requires the model to report the error
+named on the patch's first line.
 
 Testbench
 ~~~~~~~~~
@@ -960,7 +965,7 @@ and events, and has its own self-test.
      - all four modules back to back at full rate, credits always available,
        at least 4,000 cycles. It prints ``FIGURE flits_per_kcycle N``, which
        must be at least 990, and gives the activity for power.
-   * - ``skew_replay``
+   * - ``replay``
      - skewed modules, replays out of order, CRC errors, lost acks, old
        duplicates and duplicates from another module, sequence wrap past 4095
    * - ``refusal``
@@ -972,20 +977,26 @@ and events, and has its own self-test.
      - credit stalls with in-order traffic, exactly one credit granted in
        all, a credit in the third cycle after reset, a core reset while beats
        are held
-   * - ``resets``
+   * - ``reset``
      - each reset alone in mid-traffic, an access in the first cycle after
        each reset, a module reset that drops an ack, a flit in flight during a
        core reset
-   * - ``reset_min``
+   * - ``reset_min_core``, ``reset_min_module``
      - resets at 24 ns, alone and together, from a random start state,
        started in each cycle of a transfer between clocks
-   * - ``rate_change``
+   * - ``rate``
      - each module to half rate and back under traffic, no flit lost or
        duplicated
-   * - ``swap``
+   * - ``reorder``
      - swapped neighbours under full load, four heads ready in one cycle with
        the latency bound checked, a double CRC error on one flit with a later
        flit accepted between
+   * - ``duplicates``
+     - 65,535 duplicates read back on the status port, and the counter after a
+       core reset
+   * - ``test_mode``
+     - traffic with every clock root on ``scan_clk``, and module resets in
+       test mode
 
 Project scripts
 ~~~~~~~~~~~~~~~
