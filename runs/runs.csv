@@ -39,3 +39,10 @@ wce_link,route_3,detail_route,full_rate,,,,0,0,3010.1,18220,b76ef09
 wce_link,route_3,signoff,full_rate,0.0,0.0,5.1,0,0,3010.1,18220,b76ef09
 wce_link,route_3,signoff,half_rate,0.0,0.0,5.1,0,0,3010.1,18220,b76ef09
 wce_link,route_3,signoff,scan_shift,0.0,0.0,-2.0,0,0,3010.1,18220,b76ef09
+wce_top,route_6,detail_place,full_rate,0.0,0.0,-28.8,,,3447.8,23209,140477c
+wce_top,route_6,detail_place,half_rate,0.0,0.0,-28.8,,,3447.8,23209,140477c
+wce_top,route_6,detail_place,scan_shift,0.0,0.0,-28.8,,,3447.8,23209,140477c
+wce_top,route_6,global_route,full_rate,,,,0,,3447.8,23209,140477c
+wce_link,route_4,signoff,full_rate,0.0,0.0,4.3,0,0,3011.3,18238,831a49a
+wce_link,route_4,signoff,half_rate,0.0,0.0,4.3,0,0,3011.3,18238,831a49a
+wce_link,route_4,signoff,scan_shift,0.0,0.0,4.3,0,0,3011.3,18238,831a49a

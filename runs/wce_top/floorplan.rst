@@ -24,7 +24,7 @@ Less the 14 macros (3,853 um2 by their Liberty) and the four partitions
 3,083 um2, of which 2,071 cells are ABC buffers that the floorplan stage
 removes. The scan stage swaps all 4,761 flops for ``SDFHx1``. The two flops
 with an asynchronous clear are the core reset synchronizer. Placed with repair
-buffers, the top holds 23,202 cells and 3,447 um2 (3,549 um2 with taps),
+buffers, the top holds 23,209 cells and 3,448 um2 (3,550 um2 with taps),
 9.2% of them SLVT. These are the figures of commit 36179bb. The first
 outlines were tried on the RTL of 54ffbfd, about 800 cells smaller.
 
@@ -77,7 +77,7 @@ Utilization
 -----------
 
 Counted as the plan does, over the core: the top's cells and taps
-(3,549 um2), the macros (3,933 um2) and the cells and taps inside the four
+(3,550 um2), the macros (3,933 um2) and the cells and taps inside the four
 placed partitions (4 x 2,790 um2), 18,641 um2 in all.
 
 .. list-table::

@@ -2,10 +2,9 @@ wce_top global route of the placed top
 ======================================
 
 ``make top-groute`` routes the detail-placed top globally (signals M2 to
-M7, clocks M4 to M7, 20 rip-up passes) and fails on any overflow. Four
-placements were needed before it routed clean. Each changed one cause that
-the congestion report pointed at. The clock nets are still single nets
-before the tree, and the partitions are their placed abstracts.
+M7, 20 rip-up passes) and fails on any overflow. Four placements were
+needed before it routed clean. Each changed one cause that the congestion
+report pointed at. The partitions are their placed abstracts.
 
 First route: a stack that overflowed everywhere
 -----------------------------------------------
@@ -82,6 +81,25 @@ The RTL changed after this route (commit 36179bb, release control,
 coalescer and credit). Rebuilt on it with the same floorplan and settings,
 the top again routes without overflow (route 5).
 
+Sixth route: the routing layers before placement, the clock left out
+--------------------------------------------------------------------
+
+Global placement now reads the routing layers (M2 to M7) before it runs, so
+that its routability model sees the real tracks and the database records
+them. The placement moved a little (+4.2% artificial inflation), and the
+router stopped twice::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (160, 118) usage=65535 limit=3400
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (371, 182) usage=65535 limit=3300
+
+the second time with three more rows in the strip, on the third rip-up
+pass. A usage of 65535 is the router's 16-bit counter at its end, not a
+real demand. Stopped after six passes, the same placement showed 85
+single-track overflows. The trigger is the core clock, still one net of
+4,796 pins before its tree: with nets of 1,000 pins and more left out (the
+clock alone), the 20 passes ran through to no overflow, on the strip of
+route 4. The clock's tree is routed and checked once it is built.
+
 .. list-table::
    :header-rows: 1
 
@@ -127,6 +145,12 @@ the top again routes without overflow (route 5).
      - 894
      - 0
      - 519,958 um
+   * - 6
+     - layers before placement, clock left out
+     - 119.34 um
+     - 873
+     - 0
+     - 506,539 um
 
 Cuts
 ----
@@ -150,25 +174,25 @@ line (``vertical_cut_nets`` in ``build/wce_top/reports/place_full_rate.figures``
    * - line
      - x
      - route 1
-     - route 5
+     - route 6
    * - west end of the row
      - 86.5 um
      - 747
-     - 1,006
+     - 1,010
    * - pair joints
      - 113.3 to 247.1 um
      - 982, 1,113, 1,279, 1,236, 1,137, 1,008
-     - 1,117, 1,125, 894, 933, 1,100, 1,129
+     - 1,116, 1,149, 873, 920, 1,080, 1,143
    * - east end of the row
      - 273.9 um
      - 792
-     - 1,018
+     - 1,014
 
 With the fences, the row ends carry the whole write bus and the partition
 data on its way to the fence, and the middle carries the buses and the
-control alone. Across the row's south edge 1,404 nets cross (the release
+control alone. Across the row's south edge 1,309 nets cross (the release
 control, the write buses rising into the pair channels and the partition
-data), and 617 across its north edge (the release data and the header
+data), and 594 across its north edge (the release data and the header
 slice's fields for the coalescer).
 
 Congestion map
@@ -179,7 +203,7 @@ console build of OpenROAD cannot dump the router's heat map (GUI-0072), so
 ``flow/wce_top/global_route.tcl`` counts it from the route guides: per
 2.16 um bin, the length of horizontal runs on M2, M4 and M6 over the tracks
 that the bin offers after the reserve. Green is 60 to 80%, orange 80 to
-100%, red over 100%. The busiest bin reads 120%. The few red bins straddle
+100%, red over 100%. The busiest bin reads 116%. The few red bins straddle
 a macro or partition edge, where the count sees only the layers over the
 block, and the router reports no overflow there. The merge channel runs at 60 to 100% along the whole row,
 the strip at the same over the two coalescer halves, and M6 over the outer
@@ -188,7 +212,8 @@ pairs, where the write buses enter the row.
 Not checked
 -----------
 
-- The clock nets are routed as single nets. The tree will add wire on M4 to
-  M7 and may move the result.
+- The core clock is left out, and the four module clocks run as single
+  nets from their pins to the partitions. The core tree will add wire on M4
+  to M7 and may move the result.
 - Detailed routing is not run, so the 15% reserve on M6 and M7 is not yet
   proven.

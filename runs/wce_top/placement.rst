@@ -21,26 +21,26 @@ Placed results
      - TNS
      - worst hold slack (ideal clocks)
    * - ``full_rate``
-     - +186.7 ps
+     - +189.4 ps
      - 0
      - -28.8 ps
    * - ``half_rate``
-     - +186.7 ps
+     - +189.4 ps
      - 0
      - -28.8 ps
    * - ``scan_shift``
-     - +3,924.1 ps
+     - +3,935.3 ps
      - 0
      - -28.8 ps
 
 The two functional modes agree because no PHY path is timed yet (below)
-and the core paths are the same in both. The placed top holds 23,202 cells
-and 3,447 um2 beside the partitions and macros (3,549 um2 with taps), 9.2%
+and the core paths are the same in both. The placed top holds 23,209 cells
+and 3,448 um2 beside the partitions and macros (3,550 um2 with taps), 9.2%
 of them SLVT. Synthesis gave 23,540 cells (2,071 of them ABC buffers, which
 the floorplan stage removes) and all 4,761 flops became scan flops. The
 chains 16 to 19 hold 1,191, 1,191, 1,191 and 1,188 flops in four strips
 from west to east. The root of the core tree, ``u_core_clock_mux``, sits at
-the centroid of its 4,795 loads (179, 91 um), 28 um south of the
+the centroid of its 4,795 loads (179.7, 91.8 um), 28 um south of the
 ``core_clk`` pin.
 
 Worst paths
@@ -52,16 +52,18 @@ window reads in every cycle. The macros at both ends of the row are the
 farthest::
 
     Startpoint: u_release_control.rel_ptr_plus1[1]$_SDFFE_PN0P_
-    71   58.7  161.6   95.4  199.6 ^ place4640/Y (BUFx5_ASAP7_75t_L)
-     5   27.6   61.5   42.4  640.3 v place3505/Y (BUFx5_ASAP7_75t_L)
-     1    9.7   53.1   86.2  726.6 v place3504/Y (BUFx2_ASAP7_75t_L)
-                41.8    6.7  733.3 v u_window.gen_slice[6].u_slice.u_bank1.u_macro/ren_in
-                             186.7   slack (MET)
+    60   50.4   77.9   65.6  170.3 ^ place4672/Y (BUFx10_ASAP7_75t_L)
+     4   17.9   78.7   60.3  643.0 v _39210_/Y (OA21x2_ASAP7_75t_SL)
+     2   19.4   70.1   67.1  710.2 v place3528/Y (BUFx3_ASAP7_75t_L)
+                67.3   20.5  730.6 v u_window.gen_slice[6].u_slice.u_bank1.u_macro/ren_in
+                             189.4   slack (MET)
 
-About 400 ps of the 733 ps is the release decision, and the rest is the
-fan-out to 14 macros over 187 um. The next path runs from
-``u_config.status_select[1]`` into the status register (+188 ps), where the
-select's buffer tree to the 64 bits of the 8:1 status mux takes 440 ps::
+About 400 ps of the 731 ps is the release decision, and the rest is the
+fan-out to 14 macros over 187 um. All five worst core paths are of this
+kind. In the placement before (route 5 of the global route record) the next
+one ran from ``u_config.status_select[1]`` into the status register
+(+188 ps), where the select's buffer tree to the 64 bits of the 8:1 status
+mux took 440 ps::
 
      6   20.0  253.7  160.2  160.2 ^ u_config.status_select[1]$_SDFFE_PN0P_/QN
     30   21.9  138.9  110.0  438.8 ^ place5017/Y (BUFx2_ASAP7_75t_L)
@@ -76,8 +78,8 @@ would gain most of its fan-out tree back from a copy of ``status_select``
 for each 16 bits of the word, should it tighten.
 
 In ``scan_shift`` the worst path is ``core_rst_n`` (5 ns tester budget)
-into the synchronous reset of the boundary registers of ``u_link3``,
-+3,924 ps.
+into the synchronous reset of the boundary registers of ``u_link1``,
++3,935 ps.
 
 The worst hold slack comes from the partitions' ``flit_data`` into the merge
 registers, where the view gives a minimum clock-to-output of -129 ps
