@@ -300,8 +300,10 @@ sender model follows them.
   replay request.
 - When ``core_ready`` falls at the sideband pins of any module it stops
   sending sequenced flits within 16 module clocks and drops its
-  unacknowledged flits. When
-  ``core_ready`` is high on all four modules again it restarts at sequence 0.
+  unacknowledged flits. It restarts at sequence 0 only after it has seen
+  ``core_ready`` low and then high again on every one of the four modules,
+  because a module whose word it has not yet seen low may still carry an
+  answer from before the reset.
   A module reset never clears ``core_ready``, so it never causes a restart.
 - Flits take at most 16 module clocks from the sender to the pins.
 
@@ -529,6 +531,11 @@ hold 0, and refusals during the drain after it are counted. Credits unused
 Where requests meet
 -------------------
 
+- At classify, a flit with ``(seq - rel_ptr) mod 4096 >= W`` (behind the
+  release pointer) or whose scoreboard bit is set is dropped and counted as a
+  duplicate in status word 0. ``rel_ptr_sync`` in the partition is cleared by
+  ``core_rst_n`` only, never by ``mN_phy_rst_n``, so a module reset cannot
+  make an unreleased flit look released.
 - Two copies of one sequence number never reach the classify stage in one
   cycle, because one FIFO is read a cycle. Copies in any two cycles: the first
   is stored and the second is dropped as a duplicate. Copies at two FIFO

@@ -4,7 +4,8 @@ MODEL_NAMES := link_protocol release_pipeline
 MODEL_TIME_LIMIT := 300
 RUMUR_FLAGS := --threads 2 --pack-state off
 MODEL_CFLAGS := -O2 -mcx16
-MUTANT_TIME_LIMIT := 900
+MUTANT_TIME_LIMIT := 1800
+MUTANT_RUMUR_FLAGS := --threads 1 --pack-state off
 
 .PHONY: model model-mutants
 
@@ -26,18 +27,19 @@ model:
 	done
 
 # Each patch in tests/cases/model breaks one rule of the specification, and its model must
-# then report the error named on the patch's first line.
+# then report an error that the pattern on the patch's first line matches. One thread keeps
+# the search order, and so the first error found, the same from run to run.
 model-mutants:
 	mkdir -p $(MODEL_BUILD)/mutants
 	for patch in tests/cases/model/*.patch; do \
 	  name=$$(basename $$patch .patch); \
 	  model=$$(sed -n 's/^+++ \([^ \t]*\).*/\1/p' $$patch | head -1); \
 	  expected=$$(sed -n '1s/^Expect: //p' $$patch); \
-	  patch --quiet -o $(MODEL_BUILD)/mutants/$$name.m $$model $$patch || exit 1; \
-	  rumur $(RUMUR_FLAGS) $(MODEL_BUILD)/mutants/$$name.m --output $(MODEL_BUILD)/mutants/$$name.c || exit 1; \
+	  patch --quiet -o - $$model $$patch > $(MODEL_BUILD)/mutants/$$name.m || exit 1; \
+	  rumur $(MUTANT_RUMUR_FLAGS) $(MODEL_BUILD)/mutants/$$name.m --output $(MODEL_BUILD)/mutants/$$name.c || exit 1; \
 	  cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/mutants/$$name $(MODEL_BUILD)/mutants/$$name.c -lpthread || exit 1; \
 	  timeout $(MUTANT_TIME_LIMIT) $(MODEL_BUILD)/mutants/$$name > $(MODEL_BUILD)/mutants/$$name.log 2>&1; \
-	  if ! grep -q -F "$$expected" $(MODEL_BUILD)/mutants/$$name.log; then \
+	  if ! grep -q -E "$$expected" $(MODEL_BUILD)/mutants/$$name.log; then \
 	    echo "MUTANT SURVIVED $$name: no \"$$expected\" in $(MODEL_BUILD)/mutants/$$name.log"; \
 	    exit 1; \
 	  fi; \

@@ -50,7 +50,7 @@ var
   head_ready: boolean;
   go: boolean;
   credits: credit_t;
-  reserved: credit_t;                   -- released flits whose beat has not left
+  reserved: credit_t;                   -- credits held by released flits and open beats
   sync_lag: 0..SYNC_LAG;
   accepted: array [slot_t] of boolean;  -- acknowledged by a partition and not yet released
 
