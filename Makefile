@@ -12,7 +12,7 @@ include tb/bench.mk
 include scripts/scripts.mk
 
 # CONTINUOUS INTEGRATION
-# Sources, bench and mutants of both levels, the partition through global
+# Sources, bench, coverage and mutants of both levels, the partition through global
 # placement held to its floorplan and scan targets, and the constraints of
 # both levels before routing. The three groups run side by side.
 CI_BUILD := build/ci
@@ -27,11 +27,11 @@ ci-link-flow:
 	scripts/check_floorplan.sh build/wce_link/3_2_stitch.odb flow/wce_link/targets.tcl
 	signoff run signoff/wce_link.toml -j 3 --early build/wce_link/3_2_stitch.odb --out $(CI_BUILD)/wce_link.early
 	$(MAKE) link-views
-	$(MAKE) top-synth
-	signoff run signoff/wce_top.toml -j 3 --early build/wce_top/1_synth.v --out $(CI_BUILD)/wce_top.early
+	$(MAKE) top-synth TOP_VIEWS=build/wce_link/views
+	signoff run signoff/wce_top.toml -j 3 -D views=build/wce_link/views --early build/wce_top/1_synth.v --out $(CI_BUILD)/wce_top.early
 
 ci-link-function:
-	signoff run signoff/wce_link.toml -j 4 --only lock,design,bench,mutants --out $(CI_BUILD)/wce_link
+	signoff run signoff/wce_link.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/wce_link
 
 ci-top-function:
-	signoff run signoff/wce_top.toml -j 4 --only lock,design,bench,mutants --out $(CI_BUILD)/wce_top
+	signoff run signoff/wce_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/wce_top

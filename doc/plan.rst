@@ -579,8 +579,13 @@ order, with each lane's byte next to its sideband bits.
 Top outline
 ~~~~~~~~~~~
 
-The four partitions abut each other and the south edge, so the top is
-360 um wide. Its height comes from the stack, not from the area.
+The four partitions stand on the south edge, 0.216 um apart, so the top is
+361 um wide. Each copy starts on a multiple of 0.432 um, the least common
+multiple of the site (0.054 um) and the M5 and M6 track pitch (0.048 um), so
+that the partition's pins fall on the top's tracks. Abutted at the
+partition's width of 90.072 um, copies 1 and 3 stood half a track off and the
+router found no access to their pins. The height comes from the stack, not
+from the area.
 
 .. list-table::
    :header-rows: 1

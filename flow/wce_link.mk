@@ -9,7 +9,9 @@ LINK_LOGS := $(LINK_BUILD)/logs
 
 LINK_RTL := $(addprefix rtl/common/,wce_pkg.sv wce_sync.sv wce_reset_sync.sv wce_clock_gate.sv wce_clock_mux.sv wce_clock_switch.sv) \
             $(sort $(wildcard rtl/link/*.sv))
-LINK_SDC := $(wildcard constraints/wce_link/*.sdc)
+LINK_SDC := $(filter-out %/views.sdc,$(wildcard constraints/wce_link/*.sdc))
+# The timing views are written from constraints of their own.
+LINK_VIEWS_SDC := constraints/wce_link/views.sdc
 LINK_COMMON := $(wildcard flow/common/*.tcl)
 
 # The platform's list is repeated here because a command-line value replaces
@@ -21,11 +23,12 @@ LINK_ENV := FLOW_COMMON=flow/common FLOW_BUILD=$(LINK_BUILD) \
             FLOW_DONT_USE="$(LINK_DONT_USE)"
 LINK_OPENROAD := env $(LINK_ENV) openroad -exit -no_init -no_splash
 
-# Runs one OpenROAD stage: NAME, SCRIPT, INPUT DATABASE, OUTPUT DATABASE.
+# Runs one OpenROAD stage: NAME, SCRIPT, INPUT DATABASE, OUTPUT DATABASE,
+# and any further inputs.
 define link_stage
 FLOW_THREADS=$(LINK_THREADS) $(LINK_STAGE) -n $(1) -s $(LINK_STAMPS)/$(1) -l $(LINK_LOGS)/$(1).log \
   -o $(LINK_BUILD)/$(4) -i $(LINK_BUILD)/$(3) -i flow/wce_link/$(2) \
-  $(addprefix -i ,$(LINK_COMMON) $(LINK_SDC)) -- $(LINK_OPENROAD) flow/wce_link/$(2)
+  $(addprefix -i ,$(LINK_COMMON) $(LINK_SDC) $(5)) -- $(LINK_OPENROAD) flow/wce_link/$(2)
 endef
 
 # SYNTHESIS
@@ -60,7 +63,7 @@ link-place: link-global-place
 # ABSTRACT VIEWS OF THE PLACED PARTITION
 link-views: link-place
 	@for corner in SS TT FF; do \
-	  FLOW_CORNER=$$corner $(call link_stage,views_$$corner,views.tcl,3_3_detail_place.odb,views/wce_link_$$corner.lib); \
+	  FLOW_CORNER=$$corner $(call link_stage,views_$$corner,views.tcl,3_3_detail_place.odb,views/wce_link_$$corner.lib,$(LINK_VIEWS_SDC)); \
 	done
 
 # CLOCK TREES AND REPAIR WITH PROPAGATED CLOCKS
@@ -117,9 +120,12 @@ link-gds: link-final
 # go to final_views/.
 link-final-views: link-final
 	@for corner in SS TT FF; do \
-	  FLOW_CORNER=$$corner $(call link_stage,final_views_$$corner,final_views.tcl,final.spef,final_views/wce_link_$$corner.lib); \
+	  FLOW_CORNER=$$corner $(call link_stage,final_views_$$corner,final_views.tcl,final.spef,final_views/wce_link_$$corner.lib,$(LINK_VIEWS_SDC)); \
 	done
 
 # SIGN-OFF
-link-signoff: link-gds
-	signoff run signoff/wce_link.toml -j $(LINK_THREADS) --out build/signoff/wce_link
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+link-signoff: link-gds link-final-views
+	signoff run signoff/wce_link.toml -j $(LINK_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/wce_link

@@ -1,15 +1,17 @@
-.PHONY: top-synth top-floorplan top-place top-groute
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-signoff
 
 TOP_BUILD := build/wce_top
 TOP_THREADS ?= 4
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 
-# The partition's abstract and Liberty views, from make link-views.
-TOP_VIEWS ?= build/wce_link/views
-TOP_VIEW_FILES := $(TOP_VIEWS)/wce_link.lef $(TOP_VIEWS)/wce_link_SS.lib
+# The routed partition's abstract and Liberty views, from make
+# link-final-views. The placed views of make link-views serve the early
+# checks (TOP_VIEWS=build/wce_link/views TOP_LINK_ODB=build/wce_link/3_3_detail_place.odb).
+TOP_VIEWS ?= build/wce_link/final_views
+TOP_VIEW_FILES = $(TOP_VIEWS)/wce_link.lef $(TOP_VIEWS)/wce_link_SS.lib
 TOP_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-TOP_LINK_ODB ?= build/wce_link/3_3_detail_place.odb
+TOP_LINK_ODB ?= build/wce_link/final.odb
 
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/model/*.sv) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := $(wildcard constraints/wce_top/*.sdc constraints/wce_top/*.tcl) flow/wce_top/flow.sdc
@@ -19,9 +21,11 @@ TOP_COMMON := $(wildcard flow/common/*.tcl)
 # DFFHQx4 and DFFLQx4 have no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
+# Stages read the partition's slow view, and the report loops the view of
+# their own corner ($$corner).
 TOP_ENV := FLOW_COMMON=flow/common FLOW_BUILD=$(TOP_BUILD) \
            FLOW_SDC=flow/wce_top/flow.sdc FLOW_VTS="LVT RVT SLVT" \
-           FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_EXTRA_LIBS="$(TOP_MACRO_LIB) $(TOP_VIEWS)/wce_link_SS.lib" \
+           FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_EXTRA_LIBS="$(TOP_MACRO_LIB) $(TOP_VIEWS)/wce_link_$${corner:-SS}.lib" \
            FLOW_LINK_ODB=$(TOP_LINK_ODB)
 TOP_OPENROAD := env $(TOP_ENV) openroad -exit -no_init -no_splash
 
@@ -42,7 +46,7 @@ top-synth:
 	  -o $(TOP_BUILD)/1_synth.odb \
 	  $(addprefix -i ,$(TOP_RTL) $(TOP_BUILD)/wce_link_blackbox.v $(TOP_VIEW_FILES) flow/wce_top/config.mk flow/wce_top/synth.sdc flow/common/orfs_synth.sh) -- \
 	  flow/common/orfs_synth.sh flow/wce_top/config.mk $(TOP_BUILD)/orfs $(TOP_BUILD) $(TOP_THREADS) \
-	  LINK_VIEWS=$(CURDIR)/$(TOP_VIEWS) LINK_BLACKBOX=$(CURDIR)/$(TOP_BUILD)/wce_link_blackbox.v DONT_USE_CELLS="$(TOP_DONT_USE)"
+	  LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_BLACKBOX=$(abspath $(TOP_BUILD)/wce_link_blackbox.v) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # FLOORPLAN, TAPS, POWER GRID, PINS, SCAN FLOPS
 top-floorplan: top-synth
@@ -63,9 +67,57 @@ top-place: top-floorplan
 	$(call top_stage,picture,picture.tcl,3_3_detail_place.odb,reports/placement_boxes.txt)
 	$(PYTHON_EXE) flow/wce_top/picture.py $(TOP_BUILD)/reports/placement_boxes.txt $(TOP_BUILD)/wce_top_placed.png 1800
 
+# CLOCK TREE AND REPAIR WITH PROPAGATED CLOCKS, IN FUNCTION AND SHIFT
+top-cts: top-place
+	$(call top_stage,4_1_cts,cts.tcl,3_3_detail_place.odb,4_1_cts.odb)
+	$(call top_stage,4_2_cts_repair,cts_repair.tcl,4_1_cts.odb,4_2_cts_repair.odb)
+	$(call top_stage,4_3_scan_repair,scan_repair.tcl,4_2_cts_repair.odb,4_3_scan_repair.odb)
+
 # GLOBAL ROUTE AND CONGESTION MAP
-top-groute: top-place
-	$(call top_stage,5_1_global_route,global_route.tcl,3_3_detail_place.odb,5_1_global_route.odb)
+top-groute: top-cts
+	$(call top_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb)
 	$(PYTHON_EXE) flow/wce_top/picture.py $(TOP_BUILD)/reports/congestion_boxes.txt $(TOP_BUILD)/wce_top_congestion.png 1800
 	@grep -qx 'overflow=0' $(TOP_BUILD)/reports/global_route.figures || \
 	  { echo "top-groute: global route overflows, see $(TOP_BUILD)/wce_top_congestion.png"; exit 1; }
+
+# DETAILED ROUTE
+top-route: top-groute
+	$(call top_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
+
+# FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
+top-final: top-route
+	FLOW_THREADS=$(TOP_THREADS) flow/common/stage.sh -n top-6_1_finish -s $(TOP_STAMPS)/6_1_finish -l $(TOP_LOGS)/6_1_finish.log \
+	  -o $(TOP_BUILD)/final.odb -o $(TOP_BUILD)/final.def -o $(TOP_BUILD)/final.v -o $(TOP_BUILD)/final.spef \
+	  -i $(TOP_BUILD)/5_2_detail_route.odb -i flow/wce_top/finish.tcl $(addprefix -i ,$(TOP_COMMON) $(TOP_VIEW_FILES)) -- \
+	  $(TOP_OPENROAD) flow/wce_top/finish.tcl
+	for mode in full_rate half_rate scan_shift; do for corner in SS FF; do \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE=final \
+	  $(call top_stage,final_$${mode}_$$corner,report.tcl,final.spef,reports/final_$${mode}_$$corner.figures,$(TOP_LINK_ODB) $(TOP_VIEWS)/wce_link_$$corner.lib); \
+	done; done
+
+# GDS
+# The partition's own GDS is merged in. The register file has a LEF and no
+# layout in the kit, so its cells are allowed to stay empty.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_VIEWS)/wce_link.lef
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/wce_link/final.gds
+
+top-gds: top-final
+	flow/common/stage.sh -n top-6_2_technology -s $(TOP_STAMPS)/6_2_technology -l $(TOP_LOGS)/6_2_technology.log \
+	  -o $(TOP_BUILD)/wce_top.lyt $(addprefix -i ,$(TOP_PLATFORM)/KLayout/asap7.lyt $(TOP_LEFS)) -- \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/wce_top.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	flow/common/stage.sh -n top-6_3_gds -s $(TOP_STAMPS)/6_3_gds -l $(TOP_LOGS)/6_3_gds.log -o $(TOP_BUILD)/final.gds \
+	  $(addprefix -i ,$(TOP_BUILD)/final.def $(TOP_BUILD)/wce_top.lyt $(TOP_GDS_CELLS)) -- \
+	  env GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=wce_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$(TOP_BUILD)/final.gds \
+	  -rd tech_file=$(TOP_BUILD)/wce_top.lyt -r $(FLOW_HOME)/util/def2stream.py
+	flow/common/stage.sh -n top-routed_picture -s $(TOP_STAMPS)/routed_picture -l $(TOP_LOGS)/routed_picture.log \
+	  -o $(TOP_BUILD)/wce_top_routed.png $(addprefix -i ,$(TOP_BUILD)/final.gds flow/wce_link/routed_png.py) -- \
+	  $(PYTHON_EXE) flow/wce_link/routed_png.py $(TOP_BUILD)/final.gds $(TOP_BUILD)/wce_top_routed.png 1800
+
+# SIGN-OFF
+top-signoff: top-gds
+	signoff run signoff/wce_top.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/wce_top

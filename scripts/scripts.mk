@@ -26,3 +26,38 @@ rate-switch:
 # SCAN SHIFT THROUGH THE PARTITION CHAINS
 scan-shift-link: link-place
 	scripts/scan_shift.sh -d build/wce_link/3_3_detail_place.odb -l build/wce_link/logs/3_2_stitch.log
+
+# OWN CHECKS ON THE ROUTED LEVELS
+.PHONY: check-floorplan-link-final check-floorplan-top-final rate-switch-netlist \
+        scan-shift-link-final scan-shift-top-final
+
+check-floorplan-link-final: link-final
+	scripts/check_floorplan.sh build/wce_link/final.odb flow/wce_link/targets.tcl
+
+check-floorplan-top-final: top-final
+	scripts/check_floorplan.sh build/wce_top/final.odb flow/wce_top/targets.tcl
+
+rate-switch-netlist: link-final
+	scripts/rate_switch.sh -n build/wce_link/final.v
+
+scan-shift-link-final: link-final
+	scripts/scan_shift.sh -d build/wce_link/final.odb -l build/wce_link/logs/3_2_stitch.log
+
+scan-shift-top-final: top-final
+	scripts/scan_shift.sh -t -d build/wce_top/final.odb -l build/wce_top/logs/3_2_stitch.log \
+	  -P build/wce_link/final.odb -L build/wce_link/logs/3_2_stitch.log
+
+# SIGN-OFF
+# Both levels are rebuilt as their inputs require and signed off, the
+# partition first, because the top's levels check reads its run. Every own
+# check then runs, and the target fails at the end if any step failed.
+OWN_CHECKS := check-floorplan-link-final check-floorplan-top-final four-state rate-switch \
+              rate-switch-netlist scan-shift-link-final scan-shift-top-final flat-timing clock-trees
+
+signoff:
+	@failed=""; \
+	for step in link-signoff top-signoff $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"

@@ -2,6 +2,11 @@ include = "signoff/wce_top.limits.toml"
 design = "designs/wce_top.json"
 patience = 4
 
+# The routed partition's views. The early checks run on the placed ones
+# (-D views=build/wce_link/views).
+[vars]
+views = "build/wce_link/final_views"
+
 [files]
 synth = "build/wce_top/1_synth.v"
 odb = "build/wce_top/final.odb"
@@ -27,9 +32,9 @@ model = ["rtl/model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "wce_link"
-lef = "build/wce_link/views/wce_link.lef"
+lef = "$views/wce_link.lef"
 gds = "build/wce_link/final.gds"
-lib = { slow = "build/wce_link/views/wce_link_SS.lib", typical = "build/wce_link/views/wce_link_TT.lib", fast = "build/wce_link/views/wce_link_FF.lib" }
+lib = { slow = "$views/wce_link_SS.lib", typical = "$views/wce_link_TT.lib", fast = "$views/wce_link_FF.lib" }
 
 # SCAN
 [[inserted]]

@@ -28,12 +28,9 @@ set_timing_derate -late 1.05
 
 # BOUNDARY
 # Every input is driven by a mid-size buffer of the top, and every output
-# sees about 50 um of top wiring and one gate. write_timing_model folds an
-# input's driving cell into every arc, so the session that writes the
-# partition's views sets ::abstract_view first.
-if {![info exists ::abstract_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+# sees about 50 um of top wiring and one gate. The partition's views are
+# written from views.sdc, which sets no driving cell.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

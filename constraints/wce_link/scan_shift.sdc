@@ -18,9 +18,7 @@ set_timing_derate -late 1.05
 
 # BOUNDARY
 # The same drivers and loads as in the functional modes.
-if {![info exists ::abstract_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -46,6 +46,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Functional use holds test_mode low, so every clock mux passes its
 # functional clock.
 set_case_analysis 0 [get_ports test_mode]
+# The tester holds scan_clk low in functional use. The partitions' views
+# carry scan_clk arcs for shift, which must not be read as clock pins
+# without a clock here.
+set_case_analysis 0 [get_ports scan_clk]
 # The flow's own constraints leave scan_en free, so that repair sees its net.
 if {![info exists scan_enable_free]} {
     # Functional use holds scan_en low, so every scan flop takes its D input
@@ -94,18 +98,16 @@ foreach module {0 1 2 3} {
 
 # STOPPED LEG
 # The partition's view holds the arcs of its PHY registers through both legs
-# of the switch. At half rate the full leg is stopped, and its arcs get the
-# half period, so that they repeat the half-leg check instead of a 1 ns one
-# that no register sees.
+# of the switch. At half rate the switch holds its full leg off (the same
+# case analysis as in the partition's half_rate constraints), so no register
+# is clocked through it and its arcs are not paths in this mode. The half
+# leg's arcs keep their check against the PHY's half-rate clock.
 if {$rate eq "half"} {
     foreach module {0 1 2 3} {
         set half_outside [get_clocks m${module}_phy_half_virtual]
         set full_leg [get_clocks m${module}_phy_full]
-        # Both directions through the stopped full leg get two of its cycles.
-        set_multicycle_path 2 -setup -from $half_outside -to $full_leg
-        set_multicycle_path 1 -hold -end -from $half_outside -to $full_leg
-        set_multicycle_path 2 -setup -start -from $full_leg -to $half_outside
-        set_multicycle_path 1 -hold -start -from $full_leg -to $half_outside
+        set_false_path -from $half_outside -to $full_leg
+        set_false_path -from $full_leg -to $half_outside
     }
 }
 

@@ -13,7 +13,12 @@ estimate_parasitics -placement
 # scan_en is held by case analysis in every mode, and repair_design leaves a
 # constant net alone, so the enable of all 4,700 scan flops and the clock
 # gates stayed on one BUFx4. The case is lifted while the net is buffered.
+# Buffered for slew alone, one BUFx24 drove 79 SE pins, which read 142 ps at
+# global route and 335 ps extracted at FF, over the 320 ps limit (run
+# route_4). A fanout limit of 40 splits such branches while the net is
+# repaired.
 unset_case_analysis [get_ports scan_en]
+set_max_fanout 40 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

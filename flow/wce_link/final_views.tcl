@@ -4,10 +4,11 @@ source $::env(FLOW_COMMON)/session.tcl
 set corner $::env(FLOW_CORNER)
 open_design $build_dir/final.odb $corner
 
-# No driving cell on the ports, or write_timing_model folds it into every arc.
-set ::abstract_view 1
+# The views' own constraints keep every clock live, so that one view serves
+# every mode of the top, and set no driving cell, which write_timing_model
+# would fold into every arc. The trees are built and propagated.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc constraints/wce_link/views.sdc
 read_spef $build_dir/final.spef
 
 set views $build_dir/final_views

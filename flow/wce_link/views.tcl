@@ -5,9 +5,9 @@ source $::env(FLOW_COMMON)/session.tcl
 set corner $::env(FLOW_CORNER)
 open_design $build_dir/3_3_detail_place.odb $corner
 
-# The driving cell on the clock ports would be folded into every arc.
-set ::abstract_view 1
-read_sdc $::env(FLOW_SDC)
+# The views' own constraints keep every clock live and set no driving cell.
+# Clocks are still ideal here, so these arcs leave out the trees.
+read_sdc constraints/wce_link/views.sdc
 estimate_parasitics -placement
 
 file mkdir $build_dir/views

@@ -29,7 +29,13 @@ set macro_gap 0.54                  ;# two clear rows on each side of the macro 
 set strip_height 12.69              ;# coalescer and doorbell output registers
 set pair_channel 10.044             ;# write, forward, bypass and release logic of one slice
 
-set die_width [expr {4 * $link_width}]
+# The partitions' pins lie on the M5 and M6 tracks of their own origin, so
+# each copy must start on a multiple of those 0.048 um pitches and of the
+# 0.054 um site. At the partition's width of 90.072 um, abutted copies 1 and 3
+# fell half a track off and the router found no access to their pins
+# (DRT-0073). The copies therefore stand 0.432 um apart in pitch.
+set link_pitch [snap_up $link_width 0.432]
+set die_width [expr {3 * $link_pitch + $link_width}]
 set row_y [snap_up [expr {$link_height + $channel_height + $macro_gap}] $row_height]
 set die_height [snap_up [expr {$row_y + $macro_height + $macro_gap + $strip_height}] $row_height]
 puts [format "floorplan: outline %.3f x %.3f um, macro row at y = %.3f um" $die_width $die_height $row_y]
@@ -47,11 +53,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 remove_buffers
 
 # PARTITIONS
-# u_link0 to u_link3 abut each other and the south edge in PHY order.
+# u_link0 to u_link3 stand on the south edge in PHY order.
 foreach module {0 1 2 3} {
     set link [$block findInst u_link$module]
     $link setOrient R0
-    $link setLocation [expr {round($module * $link_width * $dbu)}] 0
+    $link setLocation [expr {round($module * $link_pitch * $dbu)}] 0
     $link setPlacementStatus FIRM
 }
 
@@ -94,8 +100,9 @@ puts [format "floorplan: macro row from x = %.3f to %.3f um" $row_x [expr {$row_
 
 # ROWS
 # Rows keep one site from every macro and partition side and two rows from
-# their north and south edges.
-cut_rows -halo_width_x $site_width -halo_width_y $macro_gap
+# their north and south edges. The slivers left between the partitions hold
+# no cell.
+cut_rows -halo_width_x $site_width -halo_width_y $macro_gap -row_min_width 1.0
 
 write_db $build_dir/2_1_floorplan.odb
 report_stage 2_1_floorplan

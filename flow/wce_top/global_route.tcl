@@ -1,6 +1,8 @@
 source $::env(FLOW_COMMON)/session.tcl
 
-open_design $build_dir/3_3_detail_place.odb SS
+open_design $build_dir/4_3_scan_repair.odb {SS FF}
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # LAYERS
@@ -14,26 +16,23 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
 
-# Twenty rip-up passes show whether the overflow clears. The core clock is
-# still one net of 4,796 pins before its tree, and routed as one it
-# overflowed the router's 16-bit usage counter on the third rip-up pass
-# (GRT-0228). Nets of 1,000 pins and more are therefore left out, which
-# leaves out the clock alone: its tree is routed and checked after it is
-# built.
+# GLOBAL ROUTE
+# After the tree and hold repair the router needed 28 rip-up passes to clear
+# the pair channels and the merge channel (12 minutes at 4 threads). It may
+# take 50, and a route that still overflows writes its map and stops.
 set reports $build_dir/reports
 file mkdir $reports
 file delete -force $reports/congestion.rpt
-tee -variable route_log [list global_route -allow_congestion -verbose -congestion_iterations 20 \
-    -skip_large_fanout_nets 1000 -congestion_report_file $reports/congestion.rpt]
+pin_access
+tee -variable route_log [list global_route -verbose -allow_congestion -congestion_iterations 50 \
+    -congestion_report_file $reports/congestion.rpt]
 if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
     error "global route: no congestion report in the router's output"
 }
+puts "global route: total overflow $overflow"
 set figures [open $reports/global_route.figures w]
 puts $figures "overflow=$overflow"
 close $figures
-puts "global route: total overflow $overflow"
-
-write_db $build_dir/5_1_global_route.odb
 
 # CONGESTION MAP
 # The console build cannot dump the router's own heat map (GUI-0072), so the
@@ -131,3 +130,29 @@ close $figures
 set file [open $reports/congestion_boxes.txt w]
 puts $file [join $lines \n]
 close $file
+
+# A route that still overflows stops here, with its map written.
+if {$overflow > 0} {
+    error "global route: $overflow overflow after 50 passes, see $reports/congestion_boxes.txt"
+}
+
+# REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -max_utilization 75
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement
+
+estimate_parasitics -global_routing
+connect_supplies
+write_db $build_dir/5_1_global_route.odb
+report_stage 5_1_global_route

@@ -1,15 +1,40 @@
 source $::env(FLOW_COMMON)/session.tcl
 
 set mode $::env(FLOW_MODE)
-open_design $build_dir/3_3_detail_place.odb SS
+set stage [env_or_empty FLOW_STAGE]
+set corner [env_or_empty FLOW_CORNER]
+if {$stage eq ""} {
+    set stage 3_3_detail_place
+}
+if {$corner eq ""} {
+    set corner SS
+}
+open_design $build_dir/$stage.odb $corner
+
+# PARASITICS
+# Routed stages read the top's extracted SPEF, earlier ones the router's or
+# the placer's estimate. Once the tree is built, its latency is propagated.
+set name place_$mode
+if {$stage ne "3_3_detail_place"} {
+    set name ${stage}_${mode}_$corner
+    set ::clock_tree_built 1
+    set_wire_rc -clock -layer M5
+    set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+}
 read_sdc constraints/wce_top/$mode.sdc
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $build_dir/final.spef
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 set reports $build_dir/reports
 file mkdir $reports
-check_setup -verbose > $reports/place_$mode.check.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_$mode.electrical.rpt
-report_stage place_$mode
+check_setup -verbose > $reports/$name.check.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.electrical.rpt
+report_stage $name
 
 # FIGURES OF THE TOP
 # Utilization counts the cells of every level: the top's own cells and taps,
@@ -122,7 +147,7 @@ foreach net [$block getNets] {
     }
 }
 
-set figures [open $reports/place_$mode.figures a]
+set figures [open $reports/$name.figures a]
 puts $figures "vertical_cuts_um=[join [lmap cut $vertical_cuts {format %.1f [expr {double($cut) / $dbu}]}] ,]"
 puts $figures "vertical_cut_nets=[join $vertical_counts ,]"
 puts $figures "horizontal_cuts_um=[join [lmap cut $horizontal_cuts {format %.1f [expr {double($cut) / $dbu}]}] ,]"
@@ -139,4 +164,4 @@ puts $figures "merge_channel_um=[format %.3f [expr {double($row_bottom - $link_t
 puts $figures "north_strip_um=[format %.3f [expr {double([[$block getDieArea] yMax] - $row_top) / $dbu}]]"
 puts $figures "pair_channels_um=[join $pair_channels ,]"
 close $figures
-puts [exec cat $reports/place_$mode.figures]
+puts [exec cat $reports/$name.figures]

@@ -1,0 +1,25 @@
+source $::env(FLOW_COMMON)/session.tcl
+
+open_design $build_dir/5_2_detail_route.odb SS
+
+# FILL
+# Plain fillers of every flavour in use, as in the partition.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement
+connect_supplies
+
+# FINAL DATABASE
+# Both are written before extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build_dir/final.v
+
+# EXTRACTION
+# The top's own wires only. Each partition keeps its own SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
