@@ -10,6 +10,7 @@ include flow/wce_top.mk
 include model/model.mk
 include tb/bench.mk
 include scripts/scripts.mk
+include scripts/flat.mk
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants of both levels, the partition through global

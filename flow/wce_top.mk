@@ -67,10 +67,12 @@ top-place: top-floorplan
 	$(call top_stage,picture,picture.tcl,3_3_detail_place.odb,reports/placement_boxes.txt)
 	$(PYTHON_EXE) flow/wce_top/picture.py $(TOP_BUILD)/reports/placement_boxes.txt $(TOP_BUILD)/wce_top_placed.png 1800
 
-# CLOCK TREE AND REPAIR WITH PROPAGATED CLOCKS, IN FUNCTION AND SHIFT
+# CLOCK TREE, SCAN CLOCK OF THE PARTITIONS, REPAIR IN FUNCTION AND SHIFT
+# The scan clock stage is matched at the fast corner and reads its view.
 top-cts: top-place
 	$(call top_stage,4_1_cts,cts.tcl,3_3_detail_place.odb,4_1_cts.odb)
-	$(call top_stage,4_2_cts_repair,cts_repair.tcl,4_1_cts.odb,4_2_cts_repair.odb)
+	corner=FF; $(call top_stage,4_1_scan_clock,scan_clock.tcl,4_1_cts.odb,4_1_scan_clock.odb,$(TOP_VIEWS)/wce_link_FF.lib)
+	$(call top_stage,4_2_cts_repair,cts_repair.tcl,4_1_scan_clock.odb,4_2_cts_repair.odb)
 	$(call top_stage,4_3_scan_repair,scan_repair.tcl,4_2_cts_repair.odb,4_3_scan_repair.odb)
 
 # GLOBAL ROUTE AND CONGESTION MAP

@@ -46,3 +46,6 @@ wce_top,route_6,global_route,full_rate,,,,0,,3447.8,23209,140477c
 wce_link,route_4,signoff,full_rate,0.0,0.0,4.3,0,0,3011.3,18238,831a49a
 wce_link,route_4,signoff,half_rate,0.0,0.0,4.3,0,0,3011.3,18238,831a49a
 wce_link,route_4,signoff,scan_shift,0.0,0.0,4.3,0,0,3011.3,18238,831a49a
+wce_link,route_5,signoff,full_rate,0.0,0.0,2.9,0,0,3003.9,18413,ffd4917
+wce_link,route_5,signoff,half_rate,0.0,0.0,2.9,0,0,3003.9,18413,ffd4917
+wce_link,route_5,signoff,scan_shift,0.0,0.0,2.9,0,0,3003.9,18413,ffd4917

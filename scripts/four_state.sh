@@ -41,7 +41,7 @@ if [[ -n $patch_file ]]; then
 fi
 
 sources=(tests/cases/four_state_tb.sv)
-for name in wce_pkg wce_sync wce_reset_sync wce_clock_gate wce_clock_mux wce_clock_switch wce_sram_128x64; do
+for name in wce_pkg wce_sync wce_reset_sync wce_clock_gate wce_clock_mux wce_clock_switch wce_sram_128x64 wce_check_arm; do
   sources+=("$root/rtl/common/$name.sv")
 done
 sources+=("$root"/rtl/model/*.sv "$root"/rtl/link/*.sv "$root"/rtl/top/*.sv)

@@ -50,7 +50,7 @@ fi
 # monitor bound into every partition measures the switch output, and one
 # bound into the top counts releases.
 sources=()
-for name in wce_pkg wce_sync wce_reset_sync wce_clock_gate wce_clock_mux wce_clock_switch wce_sram_128x64; do
+for name in wce_pkg wce_sync wce_reset_sync wce_clock_gate wce_clock_mux wce_clock_switch wce_sram_128x64 wce_check_arm; do
   sources+=("$root/rtl/common/$name.sv")
 done
 sources+=("$root"/rtl/model/*.sv)

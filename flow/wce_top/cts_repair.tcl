@@ -1,6 +1,6 @@
 source $::env(FLOW_COMMON)/session.tcl
 
-open_design $build_dir/4_1_cts.odb {SS FF}
+open_design $build_dir/4_1_scan_clock.odb {SS FF}
 set_wire_rc -clock -layer M5
 
 # The port budgets count from the mean register arrival once the tree

@@ -98,6 +98,30 @@ if {$placed != 14} {
 }
 puts [format "floorplan: macro row from x = %.3f to %.3f um" $row_x [expr {$row_x + $row_width}]]
 
+# WRITE MASKS
+# The register files always write whole words, so their 64 write-mask pins
+# are tied high. Synthesis shares one tie cell among all 896 of them, a net
+# along the whole row that the detailed router could not finish in the outer
+# pair channel (DRT-0255). Each register file gets a tie cell of its own,
+# which the placer puts beside its pins.
+set tie_master [$db findMaster TIEHIx1_ASAP7_75t_R]
+set tie_number 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    set tie [odb::dbInst_create $block $tie_master wmask_tie_$tie_number]
+    set tie_net [odb::dbNet_create $block wmask_tie_$tie_number]
+    [$tie findITerm H] connect $tie_net
+    foreach iterm [$inst getITerms] {
+        if {[string match wmask_in* [[$iterm getMTerm] getName]]} {
+            $iterm disconnect
+            $iterm connect $tie_net
+        }
+    }
+    incr tie_number
+}
+
 # ROWS
 # Rows keep one site from every macro and partition side and two rows from
 # their north and south edges. The slivers left between the partitions hold
