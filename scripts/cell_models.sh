@@ -22,7 +22,11 @@ for file in "${sources[@]}"; do
 done
 
 sed -n '/^primitive/,/^endprimitive/p' "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" > "$output/asap7_primitives.v"
+# The models have no delays. Behind a clock tree of buffers, a register on a
+# deeper branch then takes its neighbour's new value on the same edge (a
+# partition netlist raised core_ready one module clock early this way), so
+# every register output gets 10 ps.
 for flavour in R L SL; do
-  sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "${sources[@]}" \
-    > "$output/asap7_$flavour.v"
+  sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+    -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' "${sources[@]}" > "$output/asap7_$flavour.v"
 done
