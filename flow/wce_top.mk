@@ -1,7 +1,7 @@
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-signoff
 
 TOP_BUILD := build/wce_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 7
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 

@@ -179,7 +179,7 @@ foreach path [list $::env(CHECK_ODB) $::env(CHECK_TARGETS)] {
 source $::env(CHECK_TARGETS)
 set required {aspect_ratio aspect_tolerance_pct long_side utilization_min_pct slvt_max_pct
   macro_master macro_count macro_name_pattern bank_pin_sides bank_orients keepout_masters keepout_halo_um
-  partition_master partition_instances partition_odb pin_edges lane_buses lane_bits pin_partitions
+  partition_master partition_instances partition_gap_um partition_odb pin_edges lane_buses lane_bits pin_partitions
   pins_over_macro_row chains first_stage_pattern bottom_routing_layer top_routing_layer flow_scripts
   channel_max_um}
 foreach name $required {
@@ -280,7 +280,7 @@ if {[selected partitions]} {
       if {[$box yMin] != [$die yMin]} {
         lappend problems "$name [um [expr {[$box yMin] - [$die yMin]}]] um above the south edge"
       }
-      if {$previous ne "" && [$box xMin] != [[$previous getBBox] xMax]} {
+      if {$previous ne "" && [$box xMin] - [[$previous getBBox] xMax] != round($partition_gap_um * $dbu)} {
         lappend problems "$name starts [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]] um from [$previous getName]"
       }
       set previous $inst
@@ -290,7 +290,7 @@ if {[selected partitions]} {
     }
     set figure [expr {[llength $problems] == 0 ? "$partition_instances on the south edge" : [first_names $problems]}]
     verdict [expr {[llength $problems] == 0}] partitions $figure \
-      "[llength $partition_instances] abutting on the south edge, west to east"
+      "[llength $partition_instances] on the south edge, west to east, [format %.3f $partition_gap_um] um apart"
   }
 }
 

@@ -20,6 +20,7 @@ set keepout_masters {}
 set keepout_halo_um {}
 set partition_master ""
 set partition_instances {}
+set partition_gap_um 0.0
 set partition_odb ""
 
 # PINS

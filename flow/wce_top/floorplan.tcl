@@ -123,10 +123,14 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS
-# Rows keep one site from every macro and partition side and two rows from
-# their north and south edges. The slivers left between the partitions hold
-# no cell.
-cut_rows -halo_width_x $site_width -halo_width_y $macro_gap -row_min_width 1.0
+# Rows keep 1.512 um (28 sites) from every macro and partition side and two
+# rows from their north and south edges. The register files' pins stand
+# every 0.144 um along one side, and with rows up to one site from them the
+# cells beside the pins walled in their escapes: the detailed router found
+# no path for nets of the east register file (DRT-0255), and with a keep-out
+# beside that one alone, for nets of another. The slivers left between the
+# partitions hold no cell.
+cut_rows -halo_width_x 1.512 -halo_width_y $macro_gap -row_min_width 1.0
 
 write_db $build_dir/2_1_floorplan.odb
 report_stage 2_1_floorplan

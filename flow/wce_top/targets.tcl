@@ -6,15 +6,17 @@ set long_side ""
 
 # UTILIZATION AND THRESHOLD FLAVOURS
 # The numerator counts the cells and taps of every level and the macros.
-# The partitions' cells come from their placed database.
+# The partitions' cells come from their routed database.
 set utilization_min_pct 53.0
 set slvt_max_pct 32.0
-set partition_odb build/wce_link/3_3_detail_place.odb
+set partition_odb build/wce_link/final.odb
 
 # PARTITIONS
-# Abutting each other and the south edge, west to east in PHY order.
+# On the south edge, west to east in PHY order, 0.216 um apart, so that
+# each copy starts on a multiple of the site and the M5 and M6 track pitch.
 set partition_master wce_link
 set partition_instances {u_link0 u_link1 u_link2 u_link3}
+set partition_gap_um 0.216
 
 # MACROS AND KEEP-OUTS
 # Slice k has bank 0 west of its pair channel, mirrored so that its pins face
