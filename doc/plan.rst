@@ -643,7 +643,13 @@ die.
 - A pair channel is 10 um wide. It holds the slice's write mux and write
   registers, the bank, forward and bypass muxes and the release register,
   about 600 cells or 105 um2 (estimate). That is 31% of the channel, which
-  leaves room for the pin escape of 128 signal pins on each side.
+  leaves room for the pin escape of 128 signal pins on each side. The first
+  routed runs showed that the escape needs cells kept off the pin edge:
+  with rows up to one site from the register files, cells beside the pins
+  were walled in and detailed routing stopped (runs ``route_7`` and
+  ``route_8``). Rows 1.512 um from every macro side pushed cells into the
+  south channel, which then overflowed in global routing (``route_9``), so
+  the keep-out belongs on the pin side alone.
 - The south channel, between the partitions and the row, holds the merge
   registers, the merge and classify control, the scoreboard and the west and
   east write buses, about 1,200 um2 of cells (estimate), 33% of a 10 um
@@ -1022,3 +1028,14 @@ both levels. The project's own scripts cover the rest:
 
 The findings of the design review and of the second review, with the run
 that covers each, are listed in "Magnesite-WCE design review".
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 831a49a, the last commit that changed ``rtl/``.
+From there on, coverage runs in CI with the bench and the mutants at both
+levels (90% of lines and branches is the bar; both levels stand at 100%),
+and an RTL change needs a reason from a report, a review or a failing test,
+given in its commit. The layout work since then, the partition's views, the
+top's clock tree and scan clock, its ties and its power grid, changed no
+RTL.

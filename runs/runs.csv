@@ -49,3 +49,10 @@ wce_link,route_4,signoff,scan_shift,0.0,0.0,4.3,0,0,3011.3,18238,831a49a
 wce_link,route_5,signoff,full_rate,0.0,0.0,2.9,0,0,3003.9,18413,ffd4917
 wce_link,route_5,signoff,half_rate,0.0,0.0,2.9,0,0,3003.9,18413,ffd4917
 wce_link,route_5,signoff,scan_shift,0.0,0.0,2.9,0,0,3003.9,18413,ffd4917
+wce_top,route_7,cts_repair,full_rate,0.0,0.0,8.0,,,,24039,e40f43e
+wce_top,route_7,global_route,full_rate,0.0,0.0,8.0,0,,,24642,e40f43e
+wce_top,route_8,cts_repair,full_rate,0.0,0.0,8.0,,,,24087,e40f43e
+wce_top,route_8,global_route,full_rate,0.0,0.0,-14.3,0,,,24669,e40f43e
+wce_top,route_9,detail_place,full_rate,0.0,0.0,13.0,,,,23337,b1481f0
+wce_top,route_9,cts_repair,full_rate,0.0,0.0,8.0,,,,24194,b1481f0
+wce_top,route_9,global_route,full_rate,,,,16,,,,b1481f0
