@@ -192,9 +192,11 @@ register's ``first_data`` bus runs, on M2, M4 and M6::
     Total          2807724        833318           29.68%             3 /  1 / 16
 
 The halo took the rows on both sides of every register file, the back
-sides included, and pushed cells into the merge channel. The next run keeps
-cells off the pin side alone, with a placement blockage 1.5 um wide along
-each register file's pin edge, as in the trial that routed past the east
-register file, and gives the hold repair after global routing room in the
-merge fences.
+sides included, and pushed cells into the merge channel. A trial of the
+next step, a hard placement blockage 1.5 um wide along each register file's
+pin edge alone, made at the floorplan ahead of the taps, stopped in detailed
+placement: every row end cap failed the rows check (``DPL-0004 Placed in
+rows check failed (1806)``, ``DPL-0033``), so that trial was not kept. The
+next run makes the blockages after the taps, ahead of global placement, and
+gives the hold repair after global routing room in the merge fences.
 
