@@ -636,20 +636,28 @@ Macro row and channels
 
 The macros stand upright in one row of seven pairs north of the partitions.
 A pair is bank 0 (mirrored, pins east) and bank 1 (pins west) of the same
-64-bit slice, facing a pair channel. Pairs stand back to back, 2 um apart for
-the halos, so the row is 7 x 26.72 + 6 x 2 = 199 um wide, centred on the
-die.
+64-bit slice, facing a pair channel. Pairs stand back to back, 0.008 um
+apart, so the row is 7 x (2 x 8.36 + 11.928) + 6 x 0.008 = 200.6 um wide,
+centred on the die.
 
-- A pair channel is 10 um wide. It holds the slice's write mux and write
-  registers, the bank, forward and bypass muxes and the release register,
-  about 600 cells or 105 um2 (estimate). That is 31% of the channel, which
-  leaves room for the pin escape of 128 signal pins on each side. The first
-  routed runs showed that the escape needs cells kept off the pin edge:
-  with rows up to one site from the register files, cells beside the pins
-  were walled in and detailed routing stopped (runs ``route_7`` and
-  ``route_8``). Rows 1.512 um from every macro side pushed cells into the
-  south channel, which then overflowed in global routing (``route_9``), so
-  the keep-out belongs on the pin side alone.
+- A pair channel is 11.928 um wide, within the 12 um limit on channels. It
+  holds the slice's write mux and write registers, the bank, forward and
+  bypass muxes and the release register, about 600 cells or 105 um2
+  (estimate).
+- The register file's 210 signal pins are M4 squares of 0.024 um on its pin
+  edge. The row stands on a multiple of 0.048 um in y, so that every pin
+  lies on an M4 track, and every pin edge on a multiple of 0.144 um in x, so
+  that an M3 and an M5 track cross every pin; the 0.008 um between pairs
+  serves that grid. The floorplan stops if any pin is off these tracks.
+  Before this, the row stood at y = 72.36 um with every pin half an M4 track
+  off, and the detailed router found no path into the pins of one to three
+  register files in each run (DRT-0255, runs ``route_7`` to ``route_10``).
+- Each pin edge keeps a hard placement blockage 1.512 um deep, made after the
+  taps, and the core's M5 straps run at a fifth of the pair pitch (5.731 um),
+  placed at least 1.4 um clear of every blockage, so that no strap's via
+  stack stands in the pins' escapes. A halo of 1.512 um on every macro side
+  instead took the rows behind the register files too and left 16
+  global-route overflows in the south channel (``route_9``).
 - The south channel, between the partitions and the row, holds the merge
   registers, the merge and classify control, the scoreboard and the west and
   east write buses, about 1,200 um2 of cells (estimate), 33% of a 10 um

@@ -76,16 +76,17 @@ link-cts: link-place
 	  $(call link_stage,cts_$${mode}_$$corner,clocks.tcl,4_3_scan_repair.odb,reports/4_3_scan_repair_clocks_$${mode}_$$corner.figures); \
 	done; done
 
-# GLOBAL AND DETAILED ROUTE
+# GLOBAL AND DETAILED ROUTE, HOLD ECO ON THE EXTRACTED WIRES
 link-route: link-cts
 	@$(call link_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb)
 	@$(call link_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
+	@$(call link_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/wce_top/hold_fix.tcl flow/wce_top/extract.tcl)
 
 # FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
 link-final: link-route
 	@FLOW_THREADS=$(LINK_THREADS) $(LINK_STAGE) -n 6_1_finish -s $(LINK_STAMPS)/6_1_finish -l $(LINK_LOGS)/6_1_finish.log \
 	  -o $(LINK_BUILD)/final.odb -o $(LINK_BUILD)/final.def -o $(LINK_BUILD)/final.v -o $(LINK_BUILD)/final.spef \
-	  -i $(LINK_BUILD)/5_2_detail_route.odb -i flow/wce_link/finish.tcl $(addprefix -i ,$(LINK_COMMON)) -- \
+	  -i $(LINK_BUILD)/5_3_eco.odb -i flow/wce_link/finish.tcl $(addprefix -i ,$(LINK_COMMON)) -- \
 	  $(LINK_OPENROAD) flow/wce_link/finish.tcl
 	@for mode in full_rate half_rate scan_shift; do for corner in SS TT FF; do \
 	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE=final \

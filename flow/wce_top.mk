@@ -9,23 +9,23 @@ TOP_LOGS := $(TOP_BUILD)/logs
 # link-final-views. The placed views of make link-views serve the early
 # checks (TOP_VIEWS=build/wce_link/views TOP_LINK_ODB=build/wce_link/3_3_detail_place.odb).
 TOP_VIEWS ?= build/wce_link/final_views
-TOP_VIEW_FILES = $(TOP_VIEWS)/wce_link.lef $(TOP_VIEWS)/wce_link_SS.lib
+TOP_VIEW_FILES = $(TOP_VIEWS)/wce_link.lef $(TOP_VIEWS)/wce_link_SS.lib $(TOP_VIEWS)/wce_link_FF.lib
 TOP_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 TOP_LINK_ODB ?= build/wce_link/final.odb
 
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/model/*.sv) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := $(wildcard constraints/wce_top/*.sdc constraints/wce_top/*.tcl) flow/wce_top/flow.sdc
-TOP_COMMON := $(wildcard flow/common/*.tcl)
+TOP_COMMON := $(wildcard flow/common/*.tcl) flow/wce_top/session.tcl
 
 # The platform's list is repeated because a command-line value replaces it.
 # DFFHQx4 and DFFLQx4 have no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# Stages read the partition's slow view, and the report loops the view of
-# their own corner ($$corner).
+# Each session reads the partition's view of every corner that it loads:
+# flow/wce_top/session.tcl puts the corner in place of %CORNER%.
 TOP_ENV := FLOW_COMMON=flow/common FLOW_BUILD=$(TOP_BUILD) \
            FLOW_SDC=flow/wce_top/flow.sdc FLOW_VTS="LVT RVT SLVT" \
-           FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_EXTRA_LIBS="$(TOP_MACRO_LIB) $(TOP_VIEWS)/wce_link_$${corner:-SS}.lib" \
+           FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_EXTRA_LIBS="$(TOP_MACRO_LIB) $(TOP_VIEWS)/wce_link_%CORNER%.lib" \
            FLOW_LINK_ODB=$(TOP_LINK_ODB)
 TOP_OPENROAD := env $(TOP_ENV) openroad -exit -no_init -no_splash
 
@@ -44,9 +44,8 @@ top-synth:
 	  $(PYTHON_EXE) flow/wce_top/blackbox.py $(TOP_VIEWS)/wce_link.lef $(TOP_BUILD)/wce_link_blackbox.v
 	flow/common/stage.sh -n top-1_synth -s $(TOP_STAMPS)/1_synth -l $(TOP_LOGS)/1_synth.log \
 	  -o $(TOP_BUILD)/1_synth.odb \
-	  $(addprefix -i ,$(TOP_RTL) $(TOP_BUILD)/wce_link_blackbox.v $(TOP_VIEW_FILES) flow/wce_top/config.mk flow/wce_top/synth.sdc flow/common/orfs_synth.sh) -- \
-	  flow/common/orfs_synth.sh flow/wce_top/config.mk $(TOP_BUILD)/orfs $(TOP_BUILD) $(TOP_THREADS) \
-	  LINK_VIEWS=$(abspath $(TOP_VIEWS)) LINK_BLACKBOX=$(abspath $(TOP_BUILD)/wce_link_blackbox.v) DONT_USE_CELLS="$(TOP_DONT_USE)"
+	  $(addprefix -i ,$(TOP_RTL) $(TOP_BUILD)/wce_link_blackbox.v $(TOP_VIEW_FILES) flow/wce_top/config.mk flow/wce_top/synth.sdc flow/wce_top/synth.sh flow/common/orfs_synth.sh) -- \
+	  flow/wce_top/synth.sh $(TOP_BUILD) $(TOP_VIEWS) $(TOP_BUILD)/wce_link_blackbox.v $(TOP_THREADS) "$(TOP_DONT_USE)"
 
 # FLOORPLAN, TAPS, POWER GRID, PINS, SCAN FLOPS
 top-floorplan: top-synth
@@ -71,26 +70,27 @@ top-place: top-floorplan
 # The scan clock stage is matched at the fast corner and reads its view.
 top-cts: top-place
 	$(call top_stage,4_1_cts,cts.tcl,3_3_detail_place.odb,4_1_cts.odb)
-	corner=FF; $(call top_stage,4_1_scan_clock,scan_clock.tcl,4_1_cts.odb,4_1_scan_clock.odb,$(TOP_VIEWS)/wce_link_FF.lib)
+	$(call top_stage,4_1_scan_clock,scan_clock.tcl,4_1_cts.odb,4_1_scan_clock.odb,$(TOP_VIEWS)/wce_link_FF.lib)
 	$(call top_stage,4_2_cts_repair,cts_repair.tcl,4_1_scan_clock.odb,4_2_cts_repair.odb)
 	$(call top_stage,4_3_scan_repair,scan_repair.tcl,4_2_cts_repair.odb,4_3_scan_repair.odb)
 
 # GLOBAL ROUTE AND CONGESTION MAP
 top-groute: top-cts
-	$(call top_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb)
+	$(call top_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb,flow/wce_top/hold_fix.tcl)
 	$(PYTHON_EXE) flow/wce_top/picture.py $(TOP_BUILD)/reports/congestion_boxes.txt $(TOP_BUILD)/wce_top_congestion.png 1800
 	@grep -qx 'overflow=0' $(TOP_BUILD)/reports/global_route.figures || \
 	  { echo "top-groute: global route overflows, see $(TOP_BUILD)/wce_top_congestion.png"; exit 1; }
 
-# DETAILED ROUTE
+# DETAILED ROUTE AND HOLD ECO ON THE EXTRACTED WIRES
 top-route: top-groute
 	$(call top_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
+	$(call top_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/wce_top/hold_fix.tcl flow/wce_top/extract.tcl)
 
 # FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
 top-final: top-route
 	FLOW_THREADS=$(TOP_THREADS) flow/common/stage.sh -n top-6_1_finish -s $(TOP_STAMPS)/6_1_finish -l $(TOP_LOGS)/6_1_finish.log \
 	  -o $(TOP_BUILD)/final.odb -o $(TOP_BUILD)/final.def -o $(TOP_BUILD)/final.v -o $(TOP_BUILD)/final.spef \
-	  -i $(TOP_BUILD)/5_2_detail_route.odb -i flow/wce_top/finish.tcl $(addprefix -i ,$(TOP_COMMON) $(TOP_VIEW_FILES)) -- \
+	  -i $(TOP_BUILD)/5_3_eco.odb -i flow/wce_top/finish.tcl $(addprefix -i ,$(TOP_COMMON) $(TOP_VIEW_FILES)) -- \
 	  $(TOP_OPENROAD) flow/wce_top/finish.tcl
 	for mode in full_rate half_rate scan_shift; do for corner in SS FF; do \
 	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE=final \

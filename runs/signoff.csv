@@ -2,16 +2,16 @@ name,figure,value
 wce_link,bench_flits_per_kcycle,1000
 wce_link,bench_steady_end_ns,6587
 wce_link,bench_steady_start_ns,1587
-wce_link,cell_area_um2,3003.89
+wce_link,cell_area_um2,3086.51
 wce_link,core_area_um2,5286.12
 wce_link,die_area_um2,5447.55
 wce_link,excepted_endpoints,2172
 wce_link,exceptions,41
-wce_link,hold_slack_ns,0.002923
+wce_link,hold_slack_ns,0.006672
 wce_link,max_delays_ns,1
 wce_link,period_ns,1
-wce_link,power_mw,11.1192
-wce_link,setup_slack_ns,0.07424
+wce_link,power_mw,11.5229
+wce_link,setup_slack_ns,0.039594
 wce_link,synth_cells,15645
 wce_link,timed_endpoints,30115
-wce_link,wire_length_um,78038.4
+wce_link,wire_length_um,80412.5

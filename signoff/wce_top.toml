@@ -58,3 +58,32 @@ load_ff = 10
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# CROSSINGS
+# The asynchronous inputs of the top. Inside each partition they meet its
+# own synchronizers and clock switch, which the partition's sign-off checks
+# against its own entries; seen from the top, the partition is a block whose
+# inside is not searched, so those entries are taken on their reasons here.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asynchronous core reset, released through the top's two-stage reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_link*.core_rst_n"]
+reason = "asynchronous core reset into each partition, which releases it through its own reset synchronizers of core_clk and the module clock (the partition's reset entry for core_rst_n)"
+
+[[crossing]]
+scheme = "other"
+from = ["m*_phy_rst_n"]
+to = ["u_link*.phy_rst_n"]
+reason = "asynchronous PHY reset, straight from its pin to the partition, which synchronizes it on both edges into the module clock (the partition's reset entry for phy_rst_n)"
+
+[[crossing]]
+scheme = "other"
+from = ["m*_rate_half"]
+to = ["u_link*.rate_half"]
+reason = "rate select, straight from its pin to the partition's glitch-free clock switch, whose two falling-edge stages a leg take it (the partition's clock-switch entry)"

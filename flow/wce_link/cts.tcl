@@ -15,10 +15,11 @@ estimate_parasitics -placement
 # gates stayed on one BUFx4. The case is lifted while the net is buffered.
 # Buffered for slew alone, one BUFx24 drove 79 SE pins, which read 142 ps at
 # global route and 335 ps extracted at FF, over the 320 ps limit (run
-# route_4). A fanout limit of 40 splits such branches while the net is
-# repaired.
+# route_4). A fanout limit of 40 split such branches, but the repair then
+# hung 40 SE pins on each BUFx2, which read up to 343 ps extracted at SS
+# (run route_5). With 20 a branch, a BUFx2 drives half that load.
 unset_case_analysis [get_ports scan_en]
-set_max_fanout 40 [current_design]
+set_max_fanout 20 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

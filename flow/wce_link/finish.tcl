@@ -1,6 +1,6 @@
 source $::env(FLOW_COMMON)/session.tcl
 
-open_design $build_dir/5_2_detail_route.odb SS
+open_design $build_dir/5_3_eco.odb SS
 
 # FILL
 # Every gap in every row gets a filler, so that the wells and the implant

@@ -31,6 +31,13 @@ estimate_parasitics -placement
 # chain and the reset synchronizers sit early on their trees. Their port
 # paths get hold buffers here, which the functional modes do not need,
 # because those inputs are 40 ps late, held or asynchronous there.
+# The PHY inputs come straight from the top's ports beside the partition,
+# where the tester drives them at the mean arrival of scan_clk over the top's
+# own registers. This partition's registers came out about 36 ps (FF) after
+# that mean in place (run route_9), so the repair here holds the PHY inputs
+# 50 ps early. Their delay cells then stand beside the pins inside the
+# partition rather than 60 um away in the top's merge channel.
+set_input_delay {*}[at_mean_arrival scan_clk] -min -50 [get_ports {rx_data[*] rx_valid phy_rst_n rate_half}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -max_utilization 70
 detailed_placement
 check_placement

@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
 open_design $build_dir/4_1_scan_clock.odb {SS FF}
 set_wire_rc -clock -layer M5

@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
 open_design $build_dir/3_2_stitch.odb SS
 read_sdc $::env(FLOW_SDC)

@@ -1,8 +1,16 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
-open_design $build_dir/5_2_detail_route.odb SS
+open_design $build_dir/5_3_eco.odb SS
 
 # FILL
+# The pin-edge blockages kept cells away while they were placed. They go
+# now, so that fillers close every row: left empty, the strips cut the
+# n-wells of the pair channels' rows off their end-cap taps, and sign-off
+# found 425 n-wells that reached no tap (run route_11).
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 # Plain fillers of every flavour in use, as in the partition.
 set fillers {}
 foreach flavour {L R SL} {
@@ -11,6 +19,21 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 check_placement
 connect_supplies
+
+# NET NAMES
+# A netlist module has one name space for its nets and its instances. The
+# write-mask tie cells and their nets share their names (wmask_tie_N), and
+# sign-off's reader stopped on the first of them in the final netlist
+# ("Failed to detect width for identifier"). Any net named like an
+# instance takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "net names: $renamed nets renamed apart from their instances"
 
 # FINAL DATABASE
 # Both are written before extraction, which drops the router's patches.

@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
 open_design $build_dir/1_synth.odb SS
 read_sdc $::env(FLOW_SDC)
@@ -27,7 +27,25 @@ set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set channel_height 11.34            ;# merge control, classify, scoreboard, write buses
 set macro_gap 0.54                  ;# two clear rows on each side of the macro row
 set strip_height 12.69              ;# coalescer and doorbell output registers
-set pair_channel 10.044             ;# write, forward, bypass and release logic of one slice
+# The pair channel holds the write, forward, bypass and release logic of one
+# slice. Each pin edge keeps a placement blockage of 1.512 um (see the taps),
+# so the channel is made nearly as wide as the 12 um limit allows.
+set pair_channel 11.928
+
+# PIN TRACKS
+# The register file's 210 signal pins are M4 squares of 0.024 um on one
+# edge, centred 0.012 um above a multiple of 0.048 um from its origin. On a
+# macro row at y = 72.36 um every pin stood half an M4 track off, and on
+# most register files no M3 or M5 track crossed the pins; the detailed router
+# then found no path into the pins of one to three register files in each
+# run (DRT-0255, runs route_7 to route_10). The row now stands on a multiple
+# of 0.048 um, so that every pin lies on an M4 track, and every pin edge on a
+# multiple of 0.144 um, so that an M3 track (0.036 um pitch, offset 0.009)
+# and an M5 track (0.048 um pitch, offset 0.012) cross each pin. The pin
+# edges of one pair are then 11.928 + 0.024 um apart, and the pairs stand
+# 0.008 um apart, which makes the pair pitch 28.656 um, 199 x 0.144 um.
+set pin_grid 0.144
+set pair_gap 0.008
 
 # The partitions' pins lie on the M5 and M6 tracks of their own origin, so
 # each copy must start on a multiple of those 0.048 um pitches and of the
@@ -36,7 +54,7 @@ set pair_channel 10.044             ;# write, forward, bypass and release logic 
 # (DRT-0073). The copies therefore stand 0.432 um apart in pitch.
 set link_pitch [snap_up $link_width 0.432]
 set die_width [expr {3 * $link_pitch + $link_width}]
-set row_y [snap_up [expr {$link_height + $channel_height + $macro_gap}] $row_height]
+set row_y [snap_up [expr {$link_height + $channel_height + $macro_gap}] 0.048]
 set die_height [snap_up [expr {$row_y + $macro_height + $macro_gap + $strip_height}] $row_height]
 puts [format "floorplan: outline %.3f x %.3f um, macro row at y = %.3f um" $die_width $die_height $row_y]
 
@@ -69,9 +87,12 @@ foreach module {0 1 2 3} {
 # data chunks (1, 3, 5), east of it those with the high halves (2, 4, 6), so
 # that the coalescer's chunk shifts stay within one half of the row.
 set slice_order {1 3 5 0 2 4 6}
-set pair_width [expr {2 * $macro_width + $pair_channel}]
-set row_width [expr {7 * $pair_width}]
-set row_x [snap_up [expr {($die_width - $row_width) / 2}] $site_width]
+set pair_width [expr {2 * $macro_width + $pair_channel + $pair_gap}]
+set row_width [expr {7 * $pair_width - $pair_gap}]
+# Bank 0 of the west pair has its pins at row_x + 8.336 um, which must lie on
+# the pin grid: row_x is the nearest such point to the centred row.
+set pin_offset [expr {$macro_width - 0.024}]
+set row_x [expr {round(((($die_width - $row_width) / 2) + $pin_offset) / $pin_grid) * $pin_grid - $pin_offset}]
 set placed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -98,6 +119,32 @@ if {$placed != 14} {
 }
 puts [format "floorplan: macro row from x = %.3f to %.3f um" $row_x [expr {$row_x + $row_width}]]
 
+# Every signal pin must lie on an M4 track and be crossed by an M3 and an M5
+# track (offsets and pitches of the platform's tracks, in nm).
+set off_track 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set y_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set on_m4 [expr {($y_centre - 12) % 48 == 0}]
+        set m3 [expr {9 + 36 * int(ceil(([$box xMin] - 9) / 36.0))}]
+        set m5 [expr {12 + 48 * int(ceil(([$box xMin] - 12) / 48.0))}]
+        if {!$on_m4 || $m3 > [$box xMax] || $m5 > [$box xMax]} {
+            incr off_track
+        }
+    }
+}
+if {$dbu != 1000 || $off_track > 0} {
+    error "floorplan: $off_track register-file pins off the M3, M4 or M5 tracks"
+}
+puts "floorplan: every register-file pin on an M4 track and crossed by M3 and M5 tracks"
+
 # WRITE MASKS
 # The register files always write whole words, so their 64 write-mask pins
 # are tied high. Synthesis shares one tie cell among all 896 of them, a net
@@ -123,14 +170,13 @@ foreach inst [$block getInsts] {
 }
 
 # ROWS
-# Rows keep 1.512 um (28 sites) from every macro and partition side and two
-# rows from their north and south edges. The register files' pins stand
-# every 0.144 um along one side, and with rows up to one site from them the
-# cells beside the pins walled in their escapes: the detailed router found
-# no path for nets of the east register file (DRT-0255), and with a keep-out
-# beside that one alone, for nets of another. The slivers left between the
-# partitions hold no cell.
-cut_rows -halo_width_x 1.512 -halo_width_y $macro_gap -row_min_width 1.0
+# Rows keep one site from every macro and partition side and two rows from
+# their north and south edges. The slivers left between the partitions hold
+# no cell. The register files' pin edges get placement blockages after the
+# taps. A halo of 1.512 um on every macro side took the rows behind the
+# register files too, pushed cells into the merge channel and left 16
+# global-route overflows there (run route_9).
+cut_rows -halo_width_x $site_width -halo_width_y $macro_gap -row_min_width 1.0
 
 write_db $build_dir/2_1_floorplan.odb
 report_stage 2_1_floorplan

@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
 open_design $build_dir/4_3_scan_repair.odb {SS FF}
 set_wire_rc -clock -layer M5
@@ -9,12 +9,16 @@ read_sdc $::env(FLOW_SDC)
 # Signals use M2 to M7, clocks M4 to M7. A quarter of M2 to M5 is kept back
 # for the detailed router, as in the platform's own setting, where the cell
 # pins and the macro pins crowd the tracks. M6 and M7 carry only long wires
-# and their vias, and keep 15%: at a quarter, the write buses and the
+# and their vias, and keep 10%. At a quarter, the write buses and the
 # partition data to the east merge register overflowed one track in 32 gcells
-# of the merge channel and the strip.
+# of the merge channel and the strip. At 15%, once the pair channels had
+# grown to 11.98 um and the merge fences stood 6.8 um farther out, the west
+# merge register's second_data bus and the east one's first_data bus still
+# overflowed one or two tracks in 13 gcells (M2 7, M4 2, M6 4) where they
+# enter the row beside its outermost pin edges (run route_10).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # GLOBAL ROUTE
 # After the tree and hold repair the router needed 28 rip-up passes to clear
@@ -44,7 +48,7 @@ close $figures
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {round(2.16 * $dbu)}]
-set reserve {M2 0.25 M4 0.25 M6 0.15}
+set reserve {M2 0.25 M4 0.25 M6 0.10}
 set pitch {M2 0.036 M4 0.048 M6 0.064}
 proc box_line {group box dbu} {
     return [format "%s %.3f %.3f %.3f %.3f" $group \
@@ -147,6 +151,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -max_utilization 75
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -max_utilization 75
+# What the repair leaves is shown with its path, and gets delay cells on the
+# load pins alone (see hold_fix.tcl).
+report_checks -path_delay min -corner FF -group_path_count 3 -fields {slew cap fanout} -digits 1
+source [file dirname [info script]]/hold_fix.tcl
+detailed_placement
+hold_by_load_pins hold_groute FF 8 20 4 {estimate_parasitics -global_routing}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

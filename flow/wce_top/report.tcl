@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
 set mode $::env(FLOW_MODE)
 set stage [env_or_empty FLOW_STAGE]

@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
 open_design $build_dir/4_1_cts.odb FF
 set_wire_rc -clock -layer M5
@@ -25,7 +25,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc view_insertion {pin_name} {
-    foreach file $::env(FLOW_EXTRA_LIBS) {
+    foreach file [string map {%CORNER% FF} $::env(FLOW_EXTRA_LIBS)] {
         if {![string match *wce_link_FF.lib $file]} {
             continue
         }
@@ -70,6 +70,30 @@ foreach module {0 1 2 3} {
     lappend locations [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box yMax]) / $dbu + 0.5}]]
     buffer_pins BUFx4_ASAP7_75t_SL [get_pins u_link$module/scan_clk] [lindex $locations end] scan_delay_${module}_0
 }
+# Trunk repeaters
+# The port buffer drove the four chain heads and the core clock mux over up
+# to 300 um, and the chain heads read up to 0.8 ns of slew in sign-off
+# against 320 ps (run route_11). Each chain head now gets a BUFx12f every
+# 80 um on its way back towards the port, at the height of the chain head,
+# before the chains are matched.
+# The resizer may append a number to a new buffer's name, so each buffer is
+# found as the driver of the pin that it feeds.
+proc driver_input {pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+}
+set port_x [expr {double([$port_box xMax]) / $dbu + 2.0}]
+foreach module {0 1 2 3} {
+    lassign [lindex $locations $module] head_x head_y
+    set repeaters [expr {int(($head_x - $port_x) / 80.0)}]
+    set load [driver_input [get_pins u_link$module/scan_clk]]
+    for {set step $repeaters} {$step >= 1} {incr step -1} {
+        buffer_pins BUFx12f_ASAP7_75t_SL $load [list [expr {$port_x + 80.0 * $step}] $head_y] scan_trunk_${module}_$step
+        set load [driver_input $load]
+    }
+    puts "scan clock: u_link$module chain head with $repeaters trunk repeaters"
+}
+
 foreach module {0 1 2 3} {
     set target [expr {[arrival_ps u_link$module/core_clk] + $offset}]
     set stage 0

@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 
 open_design $build_dir/4_2_cts_repair.odb {SS FF}
 set_wire_rc -clock -layer M5

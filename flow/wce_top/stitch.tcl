@@ -1,4 +1,4 @@
-source $::env(FLOW_COMMON)/session.tcl
+source flow/wce_top/session.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 
 open_design $build_dir/3_1_global_place.odb SS

@@ -1,0 +1,129 @@
+wce_top routing runs route_10 and route_11
+==========================================
+
+Run ``route_10`` tried the plan of the previous record: placement blockages
+on the register files' pin edges alone, made after the taps. It routed
+globally without overflow once M6 and M7 kept less back, and stopped again
+in detailed routing, now beside three register files. Its maze log showed
+that the router could not reach the register files' pins at all, and the
+register files' pin geometry gave the cause: every pin stood half an M4
+track off. Run ``route_11`` puts the macro row on the track grid and routes
+with no violation. Seven threads for every stage. ``route_10`` ran on the
+partition's ``route_5`` views, ``route_11`` on its ``route_6`` views (see
+the partition's record ``runs/wce_link/route_6_7.rst``).
+
+route_10: pin-edge blockages
+----------------------------
+
+Changes against ``route_9``:
+
+- Rows keep one site from every macro side again, and each register file's
+  pin edge gets a hard placement blockage 1.512 um deep over its height,
+  made after the taps and starting behind the rows' end caps.
+- The pair channel grew from 10.044 to 11.98 um, so that its rows keep
+  about the width they had before the blockages.
+- The core's M5 straps run at a fifth of the pair pitch (5.74 um), at the
+  offset that keeps them farthest from the blockages (1.444 um).
+
+Setup after the tree and repair was +133.7 ps (SS) and hold +8.0 ps (FF),
+placement parasitics. Global routing kept 13 overflows after 50 passes::
+
+    M2              454964        167113           36.73%             1 /  0 /  7
+    M4              466744        179527           38.46%             1 /  0 /  2
+    M6              400120        161426           40.34%             1 /  0 /  4
+    Total          2808831        843454           30.03%             3 /  0 / 13
+
+All of them lay in two columns of gcells, at x = 99 to 104 um and 257 to
+261 um, beside the outermost pin edges of the row, from the merge channel
+up through the row, on the west merge register's ``second_data`` bus and
+the east one's ``first_data`` bus::
+
+    srcs: ... net:u_west_merge.second_data\[213\] net:u_west_merge.second_data\[214\] ...
+    comment: capacity:21 usage:23 overflow:2
+    bbox = (102.6000, 70.6800) - (103.1700, 71.2500) on Layer -
+
+With the wider channels the row is 13.6 um longer and each merge fence
+stands 6.8 um farther out, so each bus crosses more of the row. Over the
+register files only M6 runs horizontally, and M6 and M7 carry no cell pins,
+so their reserve fell from 15% to 10%. Global routing then ended with no
+overflow after 14 passes, at +73.3 ps setup (SS).
+
+Hold after global routing was -20.9 ps (FF). The resizer's repair found 226
+endpoints and put in no cell::
+
+    0 |       0 |       0 |            0 |    +0.0% | -27.175 | -513.189 | u_east_merge.merged_data[49]$_DFF_P_/SI
+    final |   0 |       0 |            0 |    +0.1% | -20.850 | -83.648 | u_east_merge.merged_data[366]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst paths ran from one merge register's ``QN`` straight to the next
+one's ``SI`` in the east fence, with 65 ps between the two clock arrivals.
+The resizer delays a driver's whole net and refuses where the driver also
+starts a path with little setup slack; each of these ``QN`` pins also feeds
+the merge logic. The global-route stage now puts a delay cell in front of
+each such load pin alone (``flow/wce_top/hold_fix.tcl``). On the
+``route_10`` database, seven cells brought hold from -20.8 to +8.0 ps with
+setup unchanged at +73.3 ps.
+
+Detailed routing stopped in its first pass::
+
+    Failed to find a path between pin u_window.gen_slice\[1\].u_slice.u_bank0.u_macro/rdata_out[0] and source aps:
+    ( 634 425 3 ) (Idx) / ( 91770 72444 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net u_window.gen_slice\[1\].u_slice.bank0_data\[0\] in worker of routeBox ( 87780 71820 ) ( 91770 75810 ).
+
+Sixteen nets failed, beside three register files (slice 1 bank 0, slice 3
+bank 1, slice 0 bank 1), each the path from the edge of the worker's box to
+a register-file pin. The blockage had cleared the cells from the pin edge,
+so the pins themselves were out of reach. The register file's 210 signal
+pins are M4 squares of 0.024 um, centred 0.012 um above a multiple of
+0.048 um from the macro's origin, and the platform's M4 tracks lie at
+0.012 um plus multiples of 0.048 um. On a macro row at y = 72.36 um every
+pin stood half a track (0.024 um) off its M4 track in every run so far, and
+whether an M3 or an M5 track crossed a pin depended on each register file's
+x position. That explains why one to three register files failed in each
+run, and different ones as the row moved.
+
+route_11: the macro row on the track grid
+-----------------------------------------
+
+- The row stands at y = 72.384 um, a multiple of 0.048 um, so every pin lies
+  on an M4 track.
+- Every pin edge lies on a multiple of 0.144 um, so that an M3 track (at
+  0.009 um plus multiples of 0.036 um) and an M5 track (at 0.012 um plus
+  multiples of 0.048 um) cross every pin. The pair channel is 11.928 um, the
+  pairs stand 0.008 um apart, and the pair pitch is 28.656 um; the M5
+  straps follow at 5.731 um, 1.412 um from the nearest blockage. The
+  floorplan stage stops if any pin is off these tracks.
+- The merge channel is 11.904 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (SS)
+     - hold (FF)
+     - note
+   * - detailed placement
+     - +178.4 ps
+     - +23.8 ps
+     - ideal clocks
+   * - tree and repair
+     - +123.5 ps
+     - +8.0 ps
+     - 563 hold cells in function, 55 in shift
+   * - global route
+     - +53.3 ps
+     - +8.0 ps
+     - 0 overflows after 14 passes; 144 hold cells, no pin left
+   * - detailed route
+     - +37.6 ps
+     - -1.6 ps
+     - 0 violations; extracted, flow constraints
+   * - hold ECO
+     - see below
+     - see below
+     - 53 delay cells on load pins, routed again
+
+The detailed route ended with no violation::
+
+    Completing 100% with 0 violations.
+    [INFO DRT-0199]   Number of violations = 0.
