@@ -71,12 +71,12 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call top_stage,4_1_cts,cts.tcl,3_3_detail_place.odb,4_1_cts.odb)
 	$(call top_stage,4_1_scan_clock,scan_clock.tcl,4_1_cts.odb,4_1_scan_clock.odb,$(TOP_VIEWS)/wce_link_FF.lib)
-	$(call top_stage,4_2_cts_repair,cts_repair.tcl,4_1_scan_clock.odb,4_2_cts_repair.odb)
-	$(call top_stage,4_3_scan_repair,scan_repair.tcl,4_2_cts_repair.odb,4_3_scan_repair.odb)
+	$(call top_stage,4_2_cts_repair,cts_repair.tcl,4_1_scan_clock.odb,4_2_cts_repair.odb,flow/wce_top/phy_hold.tcl)
+	$(call top_stage,4_3_scan_repair,scan_repair.tcl,4_2_cts_repair.odb,4_3_scan_repair.odb,flow/wce_top/phy_hold.tcl)
 
 # GLOBAL ROUTE AND CONGESTION MAP
 top-groute: top-cts
-	$(call top_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb,flow/wce_top/hold_fix.tcl)
+	$(call top_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb,flow/wce_top/hold_fix.tcl flow/wce_top/phy_hold.tcl)
 	$(PYTHON_EXE) flow/wce_top/picture.py $(TOP_BUILD)/reports/congestion_boxes.txt $(TOP_BUILD)/wce_top_congestion.png 1800
 	@grep -qx 'overflow=0' $(TOP_BUILD)/reports/global_route.figures || \
 	  { echo "top-groute: global route overflows, see $(TOP_BUILD)/wce_top_congestion.png"; exit 1; }
@@ -84,7 +84,7 @@ top-groute: top-cts
 # DETAILED ROUTE AND HOLD ECO ON THE EXTRACTED WIRES
 top-route: top-groute
 	$(call top_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
-	$(call top_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/wce_top/hold_fix.tcl flow/wce_top/extract.tcl)
+	$(call top_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/wce_top/hold_fix.tcl flow/wce_top/extract.tcl flow/wce_top/phy_hold.tcl)
 
 # FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
 top-final: top-route

@@ -56,3 +56,11 @@ wce_top,route_8,global_route,full_rate,0.0,0.0,-14.3,0,,,24669,e40f43e
 wce_top,route_9,detail_place,full_rate,0.0,0.0,13.0,,,,23337,b1481f0
 wce_top,route_9,cts_repair,full_rate,0.0,0.0,8.0,,,,24194,b1481f0
 wce_top,route_9,global_route,full_rate,,,,16,,,,b1481f0
+wce_link,route_6,signoff,scan_shift,0.0,0.0,-11.7,0,0,3081.9,,5e9b32a
+wce_link,route_7,signoff,full_rate,0.0,0.0,6.7,0,0,3086.5,19511,5e9b32a
+wce_top,route_10,cts_repair,full_rate,0.0,0.0,8.0,,,,,92622af
+wce_top,route_10,global_route,full_rate,0.0,0.0,-20.9,0,,,,92622af
+wce_top,route_11,cts_repair,full_rate,0.0,0.0,8.0,,,29278.5,24353,5e9b32a
+wce_top,route_11,global_route,full_rate,0.0,0.0,8.0,0,,29320.7,24684,5e9b32a
+wce_top,route_11,detail_route,full_rate,0.0,0.0,-1.6,0,0,,,5e9b32a
+wce_top,route_11,signoff,scan_shift,0.0,0.0,-58.7,0,,,,5e9b32a

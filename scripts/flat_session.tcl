@@ -66,6 +66,12 @@ foreach copy $copies {
 
 # Every driver with a net must be annotated. The tree builder's dummy loads
 # (clkload*) drive no net and are the only drivers left out.
+# The PHY nets are the one kind that may be annotated in part. Each PHY port
+# lies on its partition's own pin (flow/wce_top/pins.tcl), so the net has no
+# wire at the top and only the partition's SPEF covers it: a PHY port
+# driving pins inside one partition, or a partition's output driving PHY
+# ports alone. Any other partly annotated driver, or a PHY net that reaches
+# anything else, is a miss (an open net among them).
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -73,21 +79,53 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "unparsed parasitic annotation report"
 }
+proc phy_port {name} {
+  return [expr {[llength [get_ports -quiet $name]] == 1 && [regexp {^m[0-3]_} $name]}]
+}
 set missing {}
+set partly {}
+set section ""
+set phy_pins 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
+  if {[regexp {^Found \d+ unannotated} $name]} {
+    set section whole
+    continue
+  } elseif {[regexp {^Found \d+ partially} $name]} {
+    set section part
+    continue
+  } elseif {$name eq "" || $section eq ""} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [$pin net] ne "NULL"} {
-    lappend missing $name
+  if {$section eq "whole"} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [$pin net] ne "NULL"} {
+      lappend missing $name
+    }
+  } elseif {![string match "  *" $line]} {
+    # A driver of a partly annotated net.
+    set driver $name
+    if {[phy_port $name]} {
+      set kind port_in
+    } elseif {[regexp {^u_link[0-3]/} $name]} {
+      set kind link_out
+    } else {
+      set kind other
+      lappend partly $name
+    }
+    incr phy_pins [expr {$kind ne "other"}]
+  } else {
+    # An unannotated load of the driver above.
+    if {($kind eq "port_in" && ![regexp {^u_link[0-3]/} $name]) ||
+        ($kind eq "link_out" && ![phy_port $name])} {
+      lappend partly "$driver to $name"
+    }
   }
 }
-if {$partial > 0 || [llength $missing] > 0} {
-  error "parasitics missing on [llength $missing] driven nets and $partial partly ([lrange $missing 0 4])"
+if {[llength $partly] > 0 || [llength $missing] > 0} {
+  error "parasitics missing on [llength $missing] driven nets and [llength $partly] partly ([lrange [concat $missing $partly] 0 4])"
 }
-puts "flat: $unannotated unannotated drivers, none with a net"
+puts "flat: $unannotated unannotated drivers, none with a net; $phy_pins PHY drivers annotated inside their partition only"
 
 # TOP CONSTRAINTS
 set ::clock_tree_built 1

@@ -7,6 +7,7 @@ set_wire_rc -clock -layer M5
 # exists, so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source [file dirname [info script]]/phy_hold.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

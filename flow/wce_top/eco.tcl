@@ -3,6 +3,7 @@ source flow/wce_top/session.tcl
 open_design $build_dir/5_2_detail_route.odb {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source [file dirname [info script]]/phy_hold.tcl
 
 # SLEW AND HOLD ON THE ROUTED WIRES
 # The repairs so far judged slew and hold on estimated wires. Here the

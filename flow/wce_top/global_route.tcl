@@ -4,6 +4,7 @@ open_design $build_dir/4_3_scan_repair.odb {SS FF}
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source [file dirname [info script]]/phy_hold.tcl
 
 # LAYERS
 # Signals use M2 to M7, clocks M4 to M7. A quarter of M2 to M5 is kept back

@@ -14,17 +14,8 @@ estimate_parasitics -placement
 # with no minimum delay, while the first flop of each chain and the input
 # registers sit early on the tree. Their port paths get hold buffers here,
 # which the functional modes do not need.
-# The PHY pins (mN_) connect straight to the partitions' pins beside them on
-# the south edge. In shift the partitions' registers sit about 36 ps (FF)
-# after the top's mean arrival of scan_clk, from which the tester drives and
-# samples these pins, so about 540 of them miss hold. Repaired here, each got
-# a delay cell in the merge channel, 60 um north over the partition and back,
-# and the nets to the PHY reset pins overflowed the router (729 overflows, all
-# inside the partitions' footprint). Their delay belongs inside the
-# partition, beside its pins, and these paths are left out of this repair.
-set phy_ports [get_ports {m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half m*_sideband[*]}]
-set_false_path -hold -from $phy_ports
-set_false_path -hold -to $phy_ports
+# The PHY pins stay out of this repair (phy_hold.tcl).
+source [file dirname [info script]]/phy_hold.tcl
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -max_utilization 75
 detailed_placement
 optimize_mirroring

@@ -127,3 +127,81 @@ The detailed route ended with no violation::
 
     Completing 100% with 0 violations.
     [INFO DRT-0199]   Number of violations = 0.
+
+The hold ECO found -1.6 ps at FF on the extracted wires, put in 38 and then
+15 delay cells, and routed them with no violation.
+
+Sign-off of route_11
+--------------------
+
+``route_11`` went to GDS (with the net names of the write-mask ties made
+apart from their cells' names, below) and through ``signoff run`` whole, on
+the partition's ``route_6`` views. ``SIGNOFF FAIL``: 21 checks passed, and
+these failed, each with what the next run does about it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sign-off's line
+     - cause and change
+   * - ``equiv`` (first attempt)
+     - ``ERROR: Failed to detect width for identifier \wmask_tie_0``
+     - each write-mask tie cell and its net shared one name; the finish
+       stage now renames any net named like an instance (14 nets)
+   * - ``crossings``
+     - ``14 crossings with no [[crossing]] entry: core_rst_n (asynchronous)
+       to u_core_reset_sync.stage2 ...``
+     - the top's configuration had no entries; the reset synchronizer of
+       ``core_clk`` is listed as a reset, and ``core_rst_n``,
+       ``mN_phy_rst_n`` and ``mN_rate_half`` into the partitions as
+       ``other``, whose synchronizers the partition's own sign-off checks
+   * - ``routing``, ``lvs``
+     - ``2 of 28283 signal nets open: net4363
+       (u_window.gen_slice[6].u_slice.u_bank0.u_macro/wdata_in[62] on M4 at
+       260.508 90.924 um does not reach _24965_/A1), net4353``
+     - two write-data nets of one register file, left open by the detailed
+       router with no violation reported (the routed database of the
+       detailed route already lacks the wire to the pin); not understood,
+       open
+   * - ``lvs``
+     - ``425 n-wells reach no tap (fill every row): 180.522,89.91 um ...``
+     - the pin-edge blockages stayed in the database and kept the fillers
+       out, which cut the pair channels' rows off their end caps; the
+       finish stage removes them before the fill
+   * - ``ir``
+     - ``drop/VSS: 1.5424 % (at most 1.5), 10.8 mV at
+       u_window.gen_slice[0].u_slice.u_bank0.u_macro``
+     - the M7 straps, the top's supply pins, go from 10.8 to 5.4 um pitch
+   * - ``parasitics``
+     - ``598 of 28283 loaded nets have no or partial parasitics (unrouted
+       or open?): net4363, net4353, m0_phy_full_clk, ...``
+     - 596 are the PHY nets, whose port shapes lie on the partition's own
+       pins by design and need no wire; a wire inside the two pins stops
+       the extractor (``ODB-0420 tilepin inside iterm``). The two others
+       are the open nets
+   * - ``slack``
+     - ``hold/scan_shift/FF: -0.05866 ns ... u_link1/window_errors[12] to
+       gen_boundary[1].u_boundary.window_errors_gray[12]; 545 of 11229
+       endpoints miss``
+     - the top's sessions that loaded SS and FF read the partition's slow
+       view at both corners, so the shift repair saw the slow
+       clock-to-output; the top's sessions now read each corner's view
+   * - ``electrical``
+     - ``163 pins over; worst _31150_/A 1.509 ns (at most 0.32)``
+     - ``test_mode`` (7 loads, held by case analysis and so never
+       buffered), three high-fanout nets of 63 to 74 loads repaired on
+       estimated wires (up to 0.64 ns extracted), the scan clock trunk
+       (0.80 ns at the far chain head) and a scan tie cell with 6 loads;
+       the ECO stage now repairs slew on the extracted wires with the case
+       on ``test_mode`` lifted, and the scan clock trunk gets a BUFx12f
+       every 80 um
+   * - ``levels``
+     - ``build/signoff/wce_link/report.json says FAIL``
+     - the partition's ``route_6`` run; ``route_7`` passes
+   * - ``record``
+     - ``runs/signoff.csv has no row for wce_top``
+     - the run was made without ``--record``
+
+Figures of the run: setup +37.6 ps (SS), hold -58.7 ps (FF, shift), power
+177.4 mW (TT, workload), 23,540 synthesized cells, 460 mm of wire.

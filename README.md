@@ -12,54 +12,61 @@ contiguous writes to one queue into 512-bit beats. It is built in ASAP7 at
 1.0 GHz as two levels, with the partition hardened once and placed four
 times.
 
-![wce_top placed in run route_9: partitions in grey along the south edge, register files in blue, the window slices in red, the coalescer in green](runs/wce_top/placed_small.png)
+![wce_top routed in run route_11, from its GDS: the four partitions along the south edge and the top-level routing above them](runs/wce_top/routed_small.png)
 
-![wce_link routed in run route_5](runs/wce_link/routed.png)
+![wce_link routed in run route_7](runs/wce_link/routed.png)
 
-**The design is not signed off.** The partition is routed to GDS and its
-sign-off run is OPEN on one item. The top is placed, has its clock trees
-and repairs, and routes globally, but no run of it has reached GDS yet, so
-it has no sign-off run. The table gives each target against its measured
-result and the run that gave it. Open items stand in `signoff/pending`.
+**The design is not signed off.** The partition `wce_link` is SIGNOFF PASS
+(run `route_7`). The top `wce_top` routes to GDS with no routing violation,
+and its first whole sign-off run (`route_11`, on the partition's `route_6`
+views) failed on nine checks, each diagnosed in
+`runs/wce_top/route_10_11.rst`; the flow of this commit carries the fixes,
+and its run `route_12` had not finished when this status was written. The
+table gives each target against its measured result and the run that gave
+it. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 1,000 | testbench `+test=workload`; partition sign-off `route_5` |
-| testbench | every run passes | 12 of 12 runs pass on the RTL and on the partition's final netlist | sign-off bench and gatesim, partition run `route_5` |
+| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 1,000 | testbench `+test=workload`; partition sign-off `route_7` |
+| testbench | every run passes | 12 of 12 runs pass on the RTL and on the partition's final netlist | sign-off bench and gatesim, partition run `route_7` |
 | mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants in CI, commit b1481f0 |
-| mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, partition run `route_5` and CI at commit b1481f0 |
+| mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, partition run `route_7` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (top 516 lines, 169 branches; partition 241 and 76) | sign-off coverage in CI, commit b1481f0 |
-| partition setup, functional modes, SS | no negative slack | +74.2 ps, extracted | partition sign-off `route_5` |
-| partition hold, every mode | no negative slack | +2.9 ps (FF) | partition sign-off `route_5` |
-| partition slew | Liberty limit 320 ps | 343 ps on 117 scan-enable pins (SS) | partition sign-off `route_5` (open) |
-| module clock insertion and skew | at most 350 ps, 80 ps | 273 ps mean, 25 ps skew (SS), partition alone | partition sign-off `route_5` |
-| top placed setup, `full_rate`, SS | within 50 ps of the period | +191.5 ps (ideal clocks, routed partition views) | top run `route_9` (estimate) |
-| top setup and hold after the tree and repair | no negative slack | +160.3 ps setup (SS), +8.0 ps hold (FF) | top run `route_9`, placement parasitics (estimate) |
-| top setup and hold after global routing | no negative slack | +86.4 ps (SS), -14.3 ps (FF) | top run `route_8` (open) |
-| top global route | no overflow | 0 in `route_7` and `route_8`; 16 in `route_9` | top runs `route_7` to `route_9` (open) |
-| top detailed route | no violation, no unrouted net | stops with DRT-0255 beside a register file | top runs `route_7`, `route_8` (open) |
-| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | not measured on routed trees; 374 ps and 62 ps (SS) on a development database | (open) |
-| top sign-off | SIGNOFF PASS | not run: no routed top | (open) |
-| partition utilization | 58% | 57.3% routed | own script, partition run `route_5` (open) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make link-signoff`, partition run `route_7` |
+| partition setup, functional modes, SS | no negative slack | +39.6 ps, extracted | partition sign-off `route_7` |
+| partition hold, every mode and corner | no negative slack | +6.7 ps (FF) | partition sign-off `route_7` |
+| partition slew | Liberty limit 320 ps | 235 ps worst (SS), no pin over | partition sign-off `route_7` |
+| module clock insertion and skew | at most 350 ps, 80 ps | 280.5 ps mean arrival (SS), port skew 4.9 ps, partition alone | partition sign-off `route_7` |
+| IR drop, partition share | at most 0.5% | 0.26% (VDD), 0.24% (VSS) | partition sign-off `route_7` |
+| partition power | (reported) | 11.52 mW (TT, workload) | partition sign-off `route_7` |
+| partition utilization | 58% | 58.88% routed (19,511 cells) | own script, partition run `route_7` |
+| top global route | no overflow | 0 after 14 passes | top run `route_11` |
+| top detailed route | no violation, no unrouted net | 0 violations; sign-off finds 2 nets open at one register file | top run `route_11` (open) |
+| top setup, functional modes, SS | no negative slack | +37.6 ps | top sign-off `route_11` (estimate: register-file paths) |
+| top hold, every mode and corner | no negative slack | -58.7 ps (FF, shift, 545 endpoints from the partitions into the boundary registers) | top sign-off `route_11` (open) |
+| top slew | Liberty limit 320 ps | 163 pins over at SS, worst 1.51 ns on `test_mode` | top sign-off `route_11` (open) |
+| IR drop, top | at most 1.5% | 1.54% (VSS), 1.51% (VDD) at the middle register file | top sign-off `route_11` (open) |
+| top power | (reported) | 177.4 mW (TT, workload, the four partitions included) | top sign-off `route_11` (estimate) |
+| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | not measured on routed trees of a signed-off top | (open) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, 9 fail | `make top-signoff`, top run `route_11` (open) |
 | top utilization, every level's cells | 53% | 46.5% after global routing | own script, top run `route_7` (open) |
-| channels between partitions and macros | at most 12 um | 11.9 um; pair channels 10.0 um | own script, top run `route_7` |
-| SLVT share | at most 32% of cells | 8.5% partition, 8.6% both levels | own script, `route_5`, `route_7` |
-| IR drop, partition share | at most 0.5% | 0.28% | partition sign-off `route_5` |
-| rate-switch run | no switch pulse under 0.5 ns, no flit lost or duplicated | 499 ps shortest (half the fastest 998 ps word clock), 5,271 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist`, partition run `route_5` |
-| scan shift | every chain shifts | 4 chains of the partition's final netlist | `make scan-shift-link-final`, partition run `route_5` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, `electrical` fails on the scan-enable slew | `make link-signoff`, partition run `route_5` |
+| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | floorplan of top run `route_11` |
+| SLVT share | at most 32% of cells | 8.25% partition; 8.6% both levels | own script, `route_7` (partition and top) |
+| rate-switch run | no switch pulse under 0.5 ns, no flit lost or duplicated | 499 ps shortest (half the fastest 998 ps word clock), 5,271 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist`, partition run `route_5` (the RTL is unchanged since) |
+| scan shift | every chain shifts | 4 chains of the partition's final netlist | `make scan-shift-link-final`, partition run `route_7` |
 
 Figures that time a register file rest on the kit's typical-only SRAM view
 with a 10% derate, so they are estimates.
 
 ## Status
 
-The figures above come from the partition's run `route_5` (flow of commit
-ffd4917) and the top's runs `route_7` to `route_9` (flows of commits
-e40f43e and b1481f0), recorded in `runs/runs.csv` and the records beside
-it. `.ci/run` passed on a clean clone of commit b1481f0.
+The partition's figures come from its run `route_7` (flow of commit
+5e9b32a, signed off again unchanged with this commit's flow); the top's
+from its runs `route_10` and `route_11` (flow of commit 5e9b32a without its
+last fixes, and on the partition's `route_6` views), recorded in
+`runs/runs.csv`, `runs/signoff.csv` and the records beside them.
 
 Closed:
 
@@ -71,15 +78,14 @@ Closed:
 - The Python reference model, two Murphi models and the twelve-run
   testbench, whose mutant and coverage bars pass at both levels.
 - Constraints for `full_rate`, `half_rate` and `scan_shift` at both levels.
-  The partition's timing views carry every clock's arcs, so the top times
-  its PHY ports; the early check of both levels passes.
-- The partition routed to GDS with its trees, repairs and views, signed off
-  OPEN on one item.
-- The top's flow through global routing: floorplan with the partitions on
-  their track pitch, scan chains, the clock tree with the register files on
-  buffers of their own and delay cells for hold, the partitions' scan clock
-  matched to their core clock, repairs in function and shift, and global
-  routing without overflow (`route_7`, `route_8`).
+- The partition, routed to GDS with its trees, repairs, hold ECO and views:
+  SIGNOFF PASS in every mode and corner (`runs/wce_link/route_6_7.rst`).
+- The top's flow to GDS: floorplan with the partitions on their track pitch
+  and the register files' pins on the track grid, scan chains, the clock
+  tree with the register files on buffers of their own, the partitions'
+  scan clock matched to their core clock, repairs in function and shift,
+  global routing without overflow, detailed routing without violation, a
+  slew and hold ECO stage on extracted wires, fill, GDS.
 - Own checks: floorplan and scan targets, four-state, rate switch on the RTL
   and on the partition's final netlist, scan shift on the partition's final
   netlist, and the flat-timing and tree scripts, each seen to fail on a bad
@@ -88,22 +94,21 @@ Closed:
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
 
-- The partition's scan-enable nets: 117 SE pins at 343 ps against 320 ps at
-  SS. Repair before routing cannot size them (a branch estimated at 142 ps
-  read 335 ps extracted); the repair must move to an ECO stage on the routed
-  database.
-- The top's detailed routing: with rows up to one site from the register
-  files, cells beside their pin edges are walled in (DRT-0255); with rows
-  kept 1.512 um from every macro side, global routing leaves 16 overflows in
-  the merge channel. The next run keeps cells off the pin sides alone
-  (`runs/wce_top/route_7_to_9.rst`). Until the top routes, it has no GDS, no
-  sign-off run, no flat timing and no tree check on routed wires.
-- The top's hold after global routing (-14.3 ps at FF on scan paths in the
-  merge fences, where the repair found no room), and the PHY pins' hold in
-  shift, which the top's repair leaves to the partition.
-- The partition's utilization (57.3% routed against 58%) and the top's
-  (46.1% against 53%, set by the stack of partition, channel, macro row and
-  strip).
+- The top's sign-off. `route_11` failed on `crossings` (no entries yet),
+  `routing` and `lvs` (two write-data nets left open at one register file
+  by the detailed router with no violation reported; 425 n-wells without a
+  tap behind the pin-edge blockages), `ir` (1.54%), `parasitics` (the PHY
+  nets, whose ports lie on the partitions' pins and have no wire, and the
+  two open nets), `slack` (shift hold from the partitions, -58.7 ps, because
+  the flow's two-corner sessions read the partition's slow view at FF),
+  `electrical` (163 pins, `test_mode` and nets repaired on estimated wires),
+  `levels` and `record`. This commit's flow answers all but the two open
+  nets and the PHY nets' parasitics; its run `route_12` is the next figure.
+- Flat timing, the routed-tree check and the top's scan shift on the final
+  netlist wait for a top run that passes its own sign-off inputs; on
+  `route_11` flat timing stops on the two open nets, as it should.
+- The top's utilization (46.5% against 53%, set by the stack of partition,
+  channel, macro row and strip).
 - The locked planned sizes are twice the specification's estimates (40,000
   and 36,000 cells against 20,000 and 18,000); the plan records the measured
   sizes.
