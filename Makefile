@@ -25,7 +25,10 @@ ci:
 
 ci-link-flow:
 	$(MAKE) link-global-place
-	scripts/check_floorplan.sh build/wce_link/3_2_stitch.odb flow/wce_link/targets.tcl
+	@# Utilization is left to the routed database (make check-floorplan-link-final),
+	@# where the plan's 58% applies: the placed one has no tree, repair or hold cells.
+	scripts/check_floorplan.sh build/wce_link/3_2_stitch.odb flow/wce_link/targets.tcl \
+	  outline slvt partitions macros channels keepouts pins chains routing_layers
 	signoff run signoff/wce_link.toml -j 3 --early build/wce_link/3_2_stitch.odb --out $(CI_BUILD)/wce_link.early
 	$(MAKE) link-views
 	$(MAKE) top-synth TOP_VIEWS=build/wce_link/views

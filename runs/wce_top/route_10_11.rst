@@ -205,3 +205,25 @@ these failed, each with what the next run does about it:
 
 Figures of the run: setup +37.6 ps (SS), hold -58.7 ps (FF, shift), power
 177.4 mW (TT, workload), 23,540 synthesized cells, 460 mm of wire.
+
+route_12
+--------
+
+``route_12`` runs the flow of commit 5e9b32a on the partition's ``route_7``
+views, with the changes listed above. Its first global route ended with
+7,619 overflows, on M2 to M6 inside the partitions' footprint::
+
+    M2              454354        168427           37.07%             2 /  0 / 3141
+    M3              599791        205103           34.20%             0 /  2 / 2809
+    Total          2850730        865949           30.38%             6 /  4 / 7619
+    srcs: net:m2_sideband[14] net:net5924
+
+With each corner's partition view loaded, the hold repair after the tree
+put cells on the sideband outputs, whose PHY virtual clocks take one
+corner's latency at both corners in a session with SS and FF. A cell on a
+PHY net stands north of the partition, and the net runs 60 um over the
+partition and back. The PHY ports are now out of every hold repair of the
+top (``flow/wce_top/phy_hold.tcl``), as they already were in shift; their
+hold is judged in sign-off, one corner at a time. The repair after the tree
+then put in 556 cells (827 endpoints), and global routing ended with no
+overflow after 21 passes.
