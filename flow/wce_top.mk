@@ -84,7 +84,7 @@ top-groute: top-cts
 # DETAILED ROUTE AND HOLD ECO ON THE EXTRACTED WIRES
 top-route: top-groute
 	$(call top_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
-	$(call top_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/wce_top/hold_fix.tcl flow/wce_top/extract.tcl flow/wce_top/phy_hold.tcl)
+	$(call top_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/wce_top/hold_fix.tcl flow/wce_top/eco_round.tcl flow/wce_top/extract.tcl flow/wce_top/phy_hold.tcl)
 
 # FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
 top-final: top-route

@@ -64,3 +64,7 @@ wce_top,route_11,cts_repair,full_rate,0.0,0.0,8.0,,,29278.5,24353,5e9b32a
 wce_top,route_11,global_route,full_rate,0.0,0.0,8.0,0,,29320.7,24684,5e9b32a
 wce_top,route_11,detail_route,full_rate,0.0,0.0,-1.6,0,0,,,5e9b32a
 wce_top,route_11,signoff,scan_shift,0.0,0.0,-58.7,0,,,,5e9b32a
+wce_top,route_12,global_route,full_rate,,,,7619,,,,5e9b32a
+wce_top,route_12,global_route,full_rate,0.0,0.0,8.0,0,,29352.9,24964,1e8df7a
+wce_top,route_12,detail_route,full_rate,0.0,0.0,-0.6,0,0,,,1e8df7a
+wce_top,route_12,signoff,scan_shift,0.0,0.0,-28.5,0,0,3630.1,,1e8df7a

@@ -17,6 +17,7 @@ report_worst_slack -min
 report_worst_slack -max
 
 source [file dirname [info script]]/hold_fix.tcl
+source [file dirname [info script]]/eco_round.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 # Slew is repaired first, on the extracted wires: the repair after global
 # routing estimated them, and 163 pins of high-fanout nets read up to 0.6 ns
@@ -30,7 +31,7 @@ set slew_repair {
   set_case_analysis 0 [get_ports test_mode]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 }
-eco_round $slew_repair FF 5 10 2 $build_dir/reports/5_3_eco_drc.rpt
+eco_round $slew_repair FF 5 10 2 $build_dir/reports/5_3_eco_drc.rpt 1.0
 check_placement
 connect_supplies
 

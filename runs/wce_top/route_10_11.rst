@@ -227,3 +227,89 @@ top (``flow/wce_top/phy_hold.tcl``), as they already were in shift; their
 hold is judged in sign-off, one corner at a time. The repair after the tree
 then put in 556 cells (827 endpoints), and global routing ended with no
 overflow after 21 passes.
+
+The detailed route of ``route_12`` ended with no violation (setup +90.0 ps
+at SS and hold +8.0 ps at FF after global routing, which took 52 minutes,
+most of it in the incremental route after the slew repair). The ECO stage
+found -0.6 ps of hold and +60.2 ps of setup on the extracted wires, put in
+85 buffers and 14 resizings for 131 slew misses and 17 delay cells, and
+stopped in the router's pin access::
+
+    [ERROR DRT-1231] Pin u_window.gen_slice\[5\].u_slice.release_data\[23\]$_DFF_P_/SE does not have access point
+
+A second attempt, in which every cell within 1 um of a new or resized cell
+also lost its wires (3,504 nets), stopped on the same pin. The cause, a new
+cell that walls in that flop's SE pin, is not mended yet.
+
+To judge the other changes, the detailed-routed database went through the
+finish stage, GDS and ``signoff run`` whole without the ECO (by hand, the
+stage's own commands; ``make`` redoes the ECO and what follows). That run,
+recorded in ``runs/signoff.csv`` as the top's, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``route_11``
+     - ``route_12`` without its ECO
+   * - ``crossings``
+     - FAIL, 14 unlisted
+     - PASS
+   * - ``ir``
+     - FAIL, 1.54%
+     - PASS (M7 straps at 5.4 um, 67 pin shapes a rail)
+   * - ``lvs``
+     - FAIL, 425 untapped n-wells, 2 opens
+     - PASS
+   * - ``routing``
+     - FAIL, 2 opens
+     - PASS
+   * - ``levels``
+     - FAIL (partition ``route_6``)
+     - PASS (partition ``route_7``)
+   * - ``drc``
+     - PASS
+     - PASS
+   * - ``parasitics``
+     - FAIL, 598 nets
+     - OPEN, the 596 PHY nets (``tool:`` row)
+   * - ``slack``
+     - FAIL, -58.7 ps, 545 endpoints (FF, shift)
+     - FAIL, -28.5 ps, 564 endpoints (FF, shift); setup +60.2 ps
+   * - ``clocks``
+     - PASS
+     - FAIL, 60.2 ps against 60 ps on 6 pins at TT
+   * - ``electrical``
+     - FAIL, 163 pins over the slew limit
+     - FAIL, 152 pins (the slew repair is in the ECO that did not run),
+       and ``port_buffers`` on the 608 PHY inputs (``tool:`` row)
+
+``SIGNOFF FAIL wce_top (not signed off): 23 passed; failed: routing, lvs,
+slack, clocks, electrical; open: parasitics`` (``routing`` and ``lvs``
+failed only on the pending rows of the two opens, which no longer occur).
+Power 177.6 mW (TT, workload, partitions included), 472 mm of wire. Scan
+shift on this final netlist passes through all 20 chains (``make
+scan-shift-top-final`` by its script), and the floorplan check reads 47.26%
+utilization against 53%.
+
+The shift hold misses remain. The flow's shift repair runs with SS and FF
+loaded and found 40 endpoints at FF, while sign-off, one corner at a time,
+finds 564 from the partitions' outputs into the merge and boundary
+registers; the repair has to run in a session of the fast corner alone.
+
+Own checks on route_12
+----------------------
+
+Flat timing (``runs/wce_top/flat_timing_route_12.txt``, ``full_rate`` and
+``scan_shift`` at SS and FF) agrees with sign-off: the functional modes pass
+(+35.3 ps setup at SS, +0.2 ps hold at FF, PHY rx hold +97.0 ps at FF),
+and shift misses hold by 32.2 ps at FF from ``u_link0`` to the west merge
+register. With the new bad input ``tests/cases/flat_drop_phy_net.awk``,
+which drops the partition's net of ``rx_data[0]``, the session stops::
+
+    FAIL flat_timing: parasitics missing on 4 driven nets and 0 partly ({m0_rx_data[0]} {m1_rx_data[0]} {m2_rx_data[0]} {m3_rx_data[0]})
+
+The tree check (``runs/wce_top/clock_trees_route_12.txt``, ``full_rate`` at
+SS and FF) passes: ``core_clk`` 357.3 ps with 51.7 ps of skew over 7,335
+sinks at SS, the module clocks 289.8 ps with 12.6 ps. ``half_rate`` was not
+run by either script for want of time.

@@ -12,24 +12,27 @@ contiguous writes to one queue into 512-bit beats. It is built in ASAP7 at
 1.0 GHz as two levels, with the partition hardened once and placed four
 times.
 
-![wce_top routed in run route_11, from its GDS: the four partitions along the south edge and the top-level routing above them](runs/wce_top/routed_small.png)
+![wce_top routed in run route_12, from its GDS: the four partitions along the south edge and the top-level routing above them](runs/wce_top/routed_small.png)
 
 ![wce_link routed in run route_7](runs/wce_link/routed.png)
 
 **The design is not signed off.** The partition `wce_link` is SIGNOFF PASS
-(run `route_7`). The top `wce_top` routes to GDS with no routing violation,
-and its first whole sign-off run (`route_11`, on the partition's `route_6`
-views) failed on nine checks, each diagnosed in
-`runs/wce_top/route_10_11.rst`; the flow of this commit carries the fixes,
-and its run `route_12` had not finished when this status was written. The
-table gives each target against its measured result and the run that gave
-it. Open items stand in `signoff/pending`.
+(run `route_7`). The top `wce_top` routes to GDS with no routing violation.
+Its latest sign-off run (`route_12`, on the partition's `route_7` views, run
+on the detailed-routed database without the ECO stage, which stopped in the
+router's pin access) passes 23 checks and fails `slack` (shift hold),
+`clocks` (6 pins 0.2 ps over the clock slew limit), `electrical` (slew, which
+the ECO stage repairs) and, on stale pending rows only, `routing` and `lvs`;
+`parasitics` is open on a `tool:` row. Each run is diagnosed in
+`runs/wce_top/route_10_11.rst`. The table gives each target against its
+measured result and the run that gave it. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 1,000 | testbench `+test=workload`; partition sign-off `route_7` |
+| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 1,000 | testbench `+test=workload`; sign-off of both levels, `route_7` and `route_12` |
 | testbench | every run passes | 12 of 12 runs pass on the RTL and on the partition's final netlist | sign-off bench and gatesim, partition run `route_7` |
 | mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants in CI, commit b1481f0 |
 | mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, partition run `route_7` |
@@ -42,20 +45,21 @@ it. Open items stand in `signoff/pending`.
 | IR drop, partition share | at most 0.5% | 0.26% (VDD), 0.24% (VSS) | partition sign-off `route_7` |
 | partition power | (reported) | 11.52 mW (TT, workload) | partition sign-off `route_7` |
 | partition utilization | 58% | 58.88% routed (19,511 cells) | own script, partition run `route_7` |
-| top global route | no overflow | 0 after 14 passes | top run `route_11` |
-| top detailed route | no violation, no unrouted net | 0 violations; sign-off finds 2 nets open at one register file | top run `route_11` (open) |
-| top setup, functional modes, SS | no negative slack | +37.6 ps | top sign-off `route_11` (estimate: register-file paths) |
-| top hold, every mode and corner | no negative slack | -58.7 ps (FF, shift, 545 endpoints from the partitions into the boundary registers) | top sign-off `route_11` (open) |
-| top slew | Liberty limit 320 ps | 163 pins over at SS, worst 1.51 ns on `test_mode` | top sign-off `route_11` (open) |
-| IR drop, top | at most 1.5% | 1.54% (VSS), 1.51% (VDD) at the middle register file | top sign-off `route_11` (open) |
-| top power | (reported) | 177.4 mW (TT, workload, the four partitions included) | top sign-off `route_11` (estimate) |
-| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | not measured on routed trees of a signed-off top | (open) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, 9 fail | `make top-signoff`, top run `route_11` (open) |
-| top utilization, every level's cells | 53% | 46.5% after global routing | own script, top run `route_7` (open) |
-| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | floorplan of top run `route_11` |
-| SLVT share | at most 32% of cells | 8.25% partition; 8.6% both levels | own script, `route_7` (partition and top) |
+| top global route | no overflow | 0 after 21 passes | top run `route_12` |
+| top detailed route | no violation, no unrouted net | 0 violations, no open net in sign-off | top run `route_12` |
+| top setup, functional modes, SS | no negative slack | +60.2 ps | top sign-off `route_12` (estimate: register-file paths) |
+| top hold, every mode and corner | no negative slack | -28.5 ps (FF, shift, 564 endpoints from the partitions into the merge and boundary registers) | top sign-off `route_12` (open) |
+| top slew | Liberty limit 320 ps | 152 pins over at SS, worst 1.19 ns on `test_mode`; the ECO stage that repairs them stopped | top sign-off `route_12` (open) |
+| IR drop, top | at most 1.5% | passes | top sign-off `route_12` |
+| top power | (reported) | 177.6 mW (TT, workload, the four partitions included) | top sign-off `route_12` (estimate) |
+| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 357.3 ps, 51.7 ps skew over 7,335 sinks (SS); module clocks 289.8 ps, 12.6 ps | `make clock-trees` script, `full_rate` at SS and FF only, top run `route_12` (open for the other modes) |
+| flat timing over both levels | no negative slack | functional +35.3 ps setup (SS), +0.2 ps hold (FF); PHY rx hold +11.6 ps; shift hold -32.2 ps (FF, partitions to the top) | `make flat-timing` script, `full_rate` and `scan_shift`, top run `route_12` (open) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass | `signoff run`, top run `route_12` without its ECO (open) |
+| top utilization, every level's cells | 53% | 47.26% | own script, top run `route_12` (open) |
+| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, top run `route_12` |
+| SLVT share | at most 32% of cells | 8.25% partition | own script, partition run `route_7` |
 | rate-switch run | no switch pulse under 0.5 ns, no flit lost or duplicated | 499 ps shortest (half the fastest 998 ps word clock), 5,271 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist`, partition run `route_5` (the RTL is unchanged since) |
-| scan shift | every chain shifts | 4 chains of the partition's final netlist | `make scan-shift-link-final`, partition run `route_7` |
+| scan shift | every chain shifts | 4 chains of the partition's final netlist; 20 chains of the top's final netlist | scan-shift scripts, partition run `route_7`, top run `route_12` |
 
 Figures that time a register file rest on the kit's typical-only SRAM view
 with a 10% derate, so they are estimates.
@@ -63,10 +67,13 @@ with a 10% derate, so they are estimates.
 ## Status
 
 The partition's figures come from its run `route_7` (flow of commit
-5e9b32a, signed off again unchanged with this commit's flow); the top's
-from its runs `route_10` and `route_11` (flow of commit 5e9b32a without its
-last fixes, and on the partition's `route_6` views), recorded in
-`runs/runs.csv`, `runs/signoff.csv` and the records beside them.
+5e9b32a, signed off again unchanged with the flow of commit 1e8df7a); the
+top's from its run `route_12` (flow of commit 1e8df7a up to detailed
+routing, then the finish stage, GDS and sign-off run by hand without the
+ECO stage), recorded in `runs/runs.csv`, `runs/signoff.csv` and the records
+beside them. This commit's flow differs only in the top's ECO stage, which
+has not completed a run. `.ci/run` passed on a clean clone of commit
+b2f6304.
 
 Closed:
 
@@ -77,38 +84,42 @@ Closed:
   runs in CI at both levels.
 - The Python reference model, two Murphi models and the twelve-run
   testbench, whose mutant and coverage bars pass at both levels.
-- Constraints for `full_rate`, `half_rate` and `scan_shift` at both levels.
+- Constraints for `full_rate`, `half_rate` and `scan_shift` at both levels,
+  and the top's crossings.
 - The partition, routed to GDS with its trees, repairs, hold ECO and views:
   SIGNOFF PASS in every mode and corner (`runs/wce_link/route_6_7.rst`).
 - The top's flow to GDS: floorplan with the partitions on their track pitch
   and the register files' pins on the track grid, scan chains, the clock
   tree with the register files on buffers of their own, the partitions'
-  scan clock matched to their core clock, repairs in function and shift,
-  global routing without overflow, detailed routing without violation, a
-  slew and hold ECO stage on extracted wires, fill, GDS.
+  scan clock matched to their core clock with trunk repeaters, repairs in
+  function and shift with the PHY pins left to the partitions, global
+  routing without overflow, detailed routing without violation, fill, GDS;
+  in sign-off its crossings, grid, IR drop, DRC, LVS trace, routing,
+  placement, power, constraints and exceptions pass.
 - Own checks: floorplan and scan targets, four-state, rate switch on the RTL
-  and on the partition's final netlist, scan shift on the partition's final
-  netlist, and the flat-timing and tree scripts, each seen to fail on a bad
-  input.
+  and on the partition's final netlist, scan shift on both levels' final
+  netlists, and the flat-timing and tree scripts, each seen to fail on a
+  bad input.
 
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
 
-- The top's sign-off. `route_11` failed on `crossings` (no entries yet),
-  `routing` and `lvs` (two write-data nets left open at one register file
-  by the detailed router with no violation reported; 425 n-wells without a
-  tap behind the pin-edge blockages), `ir` (1.54%), `parasitics` (the PHY
-  nets, whose ports lie on the partitions' pins and have no wire, and the
-  two open nets), `slack` (shift hold from the partitions, -58.7 ps, because
-  the flow's two-corner sessions read the partition's slow view at FF),
-  `electrical` (163 pins, `test_mode` and nets repaired on estimated wires),
-  `levels` and `record`. This commit's flow answers all but the two open
-  nets and the PHY nets' parasitics; its run `route_12` is the next figure.
-- Flat timing, the routed-tree check and the top's scan shift on the final
-  netlist wait for a top run that passes its own sign-off inputs; on
-  `route_11` flat timing stops on the two open nets, as it should.
-- The top's utilization (46.5% against 53%, set by the stack of partition,
+- The top's ECO stage: it repairs slew and hold on the extracted wires and
+  stopped in the router's pin access (DRT-1231) on one flop's SE pin, also
+  with the wires of every neighbouring cell removed. Until it runs, 152
+  pins stay over the slew limit.
+- The top's hold in shift: -28.5 ps at FF on 564 paths from the partitions'
+  outputs, which the flow's shift repair, run with SS and FF together, does
+  not see; it has to run with the fast corner alone.
+- Six clock pins at 60.2 ps against 60 ps (TT).
+- The PHY nets: their ports lie on the partitions' pins, so they have no
+  top-level wire; the parasitics and port-buffer checks cannot see inside
+  that connection (`tool:` rows).
+- The top's utilization (47.26% against 53%, set by the stack of partition,
   channel, macro row and strip).
+- The ECO round of the top stands in a file of its own beside a near copy
+  in `hold_fix.tcl`, so that the partition's routed stages keep their
+  inputs; the two are to be merged when the partition's flow runs again.
 - The locked planned sizes are twice the specification's estimates (40,000
   and 36,000 cells against 20,000 and 18,000); the plan records the measured
   sizes.
