@@ -57,7 +57,7 @@ measured result and the run that gave it. Open items stand in
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass | `signoff run`, top run `route_12` without its ECO (open) |
 | top utilization, every level's cells | 53% | 47.26% | own script, top run `route_12` (open) |
 | channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, top run `route_12` |
-| SLVT share | at most 32% of cells | 8.25% partition | own script, partition run `route_7` |
+| SLVT share | at most 32% of cells | 8.25% partition; 8.61% both levels (8,866 of 102,990 cells) | own script, partition run `route_7`, top run `route_12` |
 | rate-switch run | no switch pulse under 0.5 ns, no flit lost or duplicated | 499 ps shortest (half the fastest 998 ps word clock), 5,271 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist`, partition run `route_5` (the RTL is unchanged since) |
 | scan shift | every chain shifts | 4 chains of the partition's final netlist; 20 chains of the top's final netlist | scan-shift scripts, partition run `route_7`, top run `route_12` |
 
@@ -73,7 +73,7 @@ routing, then the finish stage, GDS and sign-off run by hand without the
 ECO stage), recorded in `runs/runs.csv`, `runs/signoff.csv` and the records
 beside them. This commit's flow differs only in the top's ECO stage, which
 has not completed a run. `.ci/run` passed on a clean clone of commit
-b2f6304.
+d9e1137 (329 s).
 
 Closed:
 
