@@ -158,6 +158,15 @@ report_checks -path_delay min -corner FF -group_path_count 3 -fields {slew cap f
 source [file dirname [info script]]/hold_fix.tcl
 detailed_placement
 hold_by_load_pins hold_groute FF 8 20 4 {estimate_parasitics -global_routing}
+# LAST SLEW REPAIR
+# The timing and hold repairs above resize and buffer after the slew repair,
+# and 44 pins came out over 320 ps at SS in sign-off, up to 589 ps on long
+# wires behind small buffers, which the guides' estimate reads within 2%
+# (run route_13). Slew is repaired once more on that estimate, with a wider
+# margin, before the last incremental route; the ECO stage, whose resizer
+# cannot read the extracted wires, mends only overloaded nets.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

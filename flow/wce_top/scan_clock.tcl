@@ -94,6 +94,31 @@ foreach module {0 1 2 3} {
     puts "scan clock: u_link$module chain head with $repeaters trunk repeaters"
 }
 
+# The core clock mux's scan input hung on the port buffer's net with no
+# repeater over about 200 um, and read 411 ps of slew at SS in sign-off
+# against 320 ps (run route_13). It gets a BUFx12f every 80 um on an
+# L-shaped path back from the mux, first along the mux's column to the port
+# buffer's height, then along that row, before the chains are matched.
+set mux_pin [get_pins u_core_clock_mux.u_mux/B1]
+set mux_box [[sta::sta_to_db_pin $mux_pin] getBBox]
+set mux_x [expr {double([$mux_box xMin]) / $dbu}]
+set mux_y [expr {double([$mux_box yMin]) / $dbu}]
+set port_y [expr {double([$port_box yMin]) / $dbu}]
+set rise [expr {abs($mux_y - $port_y)}]
+set mux_repeaters [expr {int(($rise + $mux_x - $port_x - 10.0) / 80.0)}]
+set load $mux_pin
+for {set step 1} {$step <= $mux_repeaters} {incr step} {
+    set along [expr {80.0 * $step}]
+    if {$along <= $rise} {
+        set location [list $mux_x [expr {$mux_y + ($port_y > $mux_y ? $along : -$along)}]]
+    } else {
+        set location [list [expr {$mux_x - ($along - $rise)}] $port_y]
+    }
+    buffer_pins BUFx12f_ASAP7_75t_SL $load $location scan_mux_trunk_$step
+    set load [driver_input $load]
+}
+puts "scan clock: core clock mux with $mux_repeaters trunk repeaters"
+
 foreach module {0 1 2 3} {
     set target [expr {[arrival_ps u_link$module/core_clk] + $offset}]
     set stage 0
