@@ -68,3 +68,13 @@ wce_top,route_12,global_route,full_rate,,,,7619,,,,5e9b32a
 wce_top,route_12,global_route,full_rate,0.0,0.0,8.0,0,,29352.9,24964,1e8df7a
 wce_top,route_12,detail_route,full_rate,0.0,0.0,-0.6,0,0,,,1e8df7a
 wce_top,route_12,signoff,scan_shift,0.0,0.0,-28.5,0,0,3630.1,,1e8df7a
+wce_top,route_13,eco,full_rate,0.0,0.0,6.4,0,0,29369.9,25185,b18eb21
+wce_top,route_13,signoff,full_rate,0.0,0.0,-13.6,0,0,3647.2,,b18eb21
+wce_top,route_14,eco,full_rate,0.0,0.0,6.4,0,0,29378.4,25333,b18eb21
+wce_top,route_14,signoff,full_rate,0.0,0.0,-14.6,0,0,3655.6,,b18eb21
+wce_top,route_15,cts_repair,full_rate,0.0,0.0,8.0,,,29279.9,24350,b18eb21
+wce_top,route_15,global_route,full_rate,0.0,0.0,2.0,0,,29443.2,25637,b18eb21
+wce_top,route_15,shift_eco,scan_shift,0.0,0.0,8.0,0,,29448.8,25731,b18eb21
+wce_top,route_15,eco,full_rate,0.0,0.0,7.2,0,0,29453.8,25770,b18eb21
+wce_top,route_15,hold_eco,full_rate,,,,,11,,,b18eb21
+wce_top,route_15,signoff,full_rate,0.0,0.0,1.1,0,0,3731.0,,b18eb21

@@ -12,27 +12,28 @@ contiguous writes to one queue into 512-bit beats. It is built in ASAP7 at
 1.0 GHz as two levels, with the partition hardened once and placed four
 times.
 
-![wce_top routed in run route_12, from its GDS: the four partitions along the south edge and the top-level routing above them](runs/wce_top/routed_small.png)
+![wce_top routed in run route_15, from its GDS: the four partitions along the south edge and the top-level routing above them](runs/wce_top/routed_small.png)
 
 ![wce_link routed in run route_7](runs/wce_link/routed.png)
 
 **The design is not signed off.** The partition `wce_link` is SIGNOFF PASS
-(run `route_7`). The top `wce_top` routes to GDS with no routing violation.
-Its latest sign-off run (`route_12`, on the partition's `route_7` views, run
-on the detailed-routed database without the ECO stage, which stopped in the
-router's pin access) passes 23 checks and fails `slack` (shift hold),
-`clocks` (6 pins 0.2 ps over the clock slew limit), `electrical` (slew, which
-the ECO stage repairs) and, on stale pending rows only, `routing` and `lvs`;
-`parasitics` is open on a `tool:` row. Each run is diagnosed in
-`runs/wce_top/route_10_11.rst`. The table gives each target against its
-measured result and the run that gave it. Open items stand in
-`signoff/pending`.
+(run `route_7`). The top `wce_top` (run `route_15`) meets every timing,
+clock, slew, routing, DRC, LVS, IR and power item of its sign-off in every
+mode and corner: setup +61.9 ps at SS, hold +1.1 ps at FF. What stays open
+is two `tool:` rows on the PHY nets, whose top-level ports lie on the
+partitions' own pins (`parasitics` and `port_buffers`), the top's
+utilization (47.50% against 53%), and the locked planned sizes, which are
+twice the specification's. Its sign-off run reads `SIGNOFF OPEN wce_top
+(not signed off): 27 passed; open: parasitics, electrical`. The table
+gives each target against its measured result and the run that gave it.
+Open items stand in `signoff/pending`; the runs are diagnosed in
+`runs/wce_top/route_13_to_15.rst`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 1,000 | testbench `+test=workload`; sign-off of both levels, `route_7` and `route_12` |
+| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 1,000 | testbench `+test=workload`; sign-off of both levels, `route_7` and `route_15` |
 | testbench | every run passes | 12 of 12 runs pass on the RTL and on the partition's final netlist | sign-off bench and gatesim, partition run `route_7` |
 | mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants in CI, commit b1481f0 |
 | mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, partition run `route_7` |
@@ -45,21 +46,21 @@ measured result and the run that gave it. Open items stand in
 | IR drop, partition share | at most 0.5% | 0.26% (VDD), 0.24% (VSS) | partition sign-off `route_7` |
 | partition power | (reported) | 11.52 mW (TT, workload) | partition sign-off `route_7` |
 | partition utilization | 58% | 58.88% routed (19,511 cells) | own script, partition run `route_7` |
-| top global route | no overflow | 0 after 21 passes | top run `route_12` |
-| top detailed route | no violation, no unrouted net | 0 violations, no open net in sign-off | top run `route_12` |
-| top setup, functional modes, SS | no negative slack | +60.2 ps | top sign-off `route_12` (estimate: register-file paths) |
-| top hold, every mode and corner | no negative slack | -28.5 ps (FF, shift, 564 endpoints from the partitions into the merge and boundary registers) | top sign-off `route_12` (open) |
-| top slew | Liberty limit 320 ps | 152 pins over at SS, worst 1.19 ns on `test_mode`; the ECO stage that repairs them stopped | top sign-off `route_12` (open) |
-| IR drop, top | at most 1.5% | passes | top sign-off `route_12` |
-| top power | (reported) | 177.6 mW (TT, workload, the four partitions included) | top sign-off `route_12` (estimate) |
-| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 357.3 ps, 51.7 ps skew over 7,335 sinks (SS); module clocks 289.8 ps, 12.6 ps | `make clock-trees` script, `full_rate` at SS and FF only, top run `route_12` (open for the other modes) |
-| flat timing over both levels | no negative slack | functional +35.3 ps setup (SS), +0.2 ps hold (FF); PHY rx hold +11.6 ps; shift hold -32.2 ps (FF, partitions to the top) | `make flat-timing` script, `full_rate` and `scan_shift`, top run `route_12` (open) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass | `signoff run`, top run `route_12` without its ECO (open) |
-| top utilization, every level's cells | 53% | 47.26% | own script, top run `route_12` (open) |
-| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, top run `route_12` |
-| SLVT share | at most 32% of cells | 8.25% partition; 8.61% both levels (8,866 of 102,990 cells) | own script, partition run `route_7`, top run `route_12` |
-| rate-switch run | no switch pulse under 0.5 ns, no flit lost or duplicated | 499 ps shortest (half the fastest 998 ps word clock), 5,271 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist`, partition run `route_5` (the RTL is unchanged since) |
-| scan shift | every chain shifts | 4 chains of the partition's final netlist; 20 chains of the top's final netlist | scan-shift scripts, partition run `route_7`, top run `route_12` |
+| top global route | no overflow | 0 | top run `route_15` |
+| top detailed route | no violation, no unrouted net | 0 violations after the functional ECO's route, no open net in sign-off | top run `route_15` |
+| top setup, functional modes, SS | no negative slack | +61.9 ps | top sign-off `route_15` (estimate: register-file paths) |
+| top hold, every mode and corner | no negative slack | +1.1 ps (FF) | top sign-off `route_15` |
+| top slew | Liberty limit 320 ps | no pin over; clock pins within 60 ps at TT | top sign-off `route_15` |
+| IR drop, top | at most 1.5% | passes | top sign-off `route_15` |
+| top power | (reported) | 177.6 mW (TT, workload, the four partitions included) | top sign-off `route_15` (estimate) |
+| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 370.3 ps, 70.7 ps skew at most over 7,335 sinks (SS, FF); module clocks at most 288.0 ps, 12.6 ps skew | `make clock-trees` script, `full_rate` and `half_rate` at SS and FF, top run `route_15` |
+| flat timing over both levels | no negative slack | +39.2 ps setup (SS), +1.1 ps hold (FF) in every mode; PHY rx hold +26.1 ps, sideband hold +39.1 ps; partitions to the top +16.5 ps hold | `make flat-timing` script, `full_rate`, `half_rate` and `scan_shift`, top run `route_15` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; `parasitics` and `electrical` open on their `tool:` rows | `signoff run`, top run `route_15` (open) |
+| top utilization, every level's cells | 53% | 47.50% | own script, top run `route_15` (open) |
+| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, top run `route_15` |
+| SLVT share | at most 32% of cells | 8.25% partition; 8.55% both levels (8,875 of 103,796 cells) | own script, partition run `route_7`, top run `route_15` |
+| rate-switch run | no switch pulse under 0.5 ns, no flit lost or duplicated | 499 ps shortest (half the fastest 998 ps word clock), 5,271 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch` (RTL unchanged since partition run `route_5`), `make rate-switch-netlist` on partition run `route_7` |
+| scan shift | every chain shifts | 4 chains of the partition's final netlist; 20 chains of the top's final netlist | scan-shift scripts, partition run `route_7`, top run `route_15` |
 
 Figures that time a register file rest on the kit's typical-only SRAM view
 with a 10% derate, so they are estimates.
@@ -68,12 +69,11 @@ with a 10% derate, so they are estimates.
 
 The partition's figures come from its run `route_7` (flow of commit
 5e9b32a, signed off again unchanged with the flow of commit 1e8df7a); the
-top's from its run `route_12` (flow of commit 1e8df7a up to detailed
-routing, then the finish stage, GDS and sign-off run by hand without the
-ECO stage), recorded in `runs/runs.csv`, `runs/signoff.csv` and the records
-beside them. This commit's flow differs only in the top's ECO stage, which
-has not completed a run. `.ci/run` passed on a clean clone of commit
-d9e1137 (329 s).
+top's from its run `route_15` (flow of commit b18eb21; its last hold ECO
+stage stopped in routing, so its functional ECO's database went to the
+finish stage, GDS and sign-off by the stages' own commands, and this
+commit's flow takes that path), recorded in `runs/runs.csv`,
+`runs/signoff.csv` and the records beside them.
 
 Closed:
 
@@ -92,10 +92,14 @@ Closed:
   and the register files' pins on the track grid, scan chains, the clock
   tree with the register files on buffers of their own, the partitions'
   scan clock matched to their core clock with trunk repeaters, repairs in
-  function and shift with the PHY pins left to the partitions, global
-  routing without overflow, detailed routing without violation, fill, GDS;
-  in sign-off its crossings, grid, IR drop, DRC, LVS trace, routing,
-  placement, power, constraints and exceptions pass.
+  function and shift with the PHY pins left to the partitions, a last slew
+  repair at global routing, detailed routing without violation, a shift
+  ECO and a functional ECO on the extracted wires, fill, GDS; in sign-off
+  its timing in every mode and corner, clocks, slew, crossings, grid, IR
+  drop, DRC, LVS trace, routing, placement, power, constraints and
+  exceptions pass (`runs/wce_top/route_13_to_15.rst`).
+- Flat timing over both levels in every mode, and the routed trees in both
+  functional modes, at SS and FF.
 - Own checks: floorplan and scan targets, four-state, rate switch on the RTL
   and on the partition's final netlist, scan shift on both levels' final
   netlists, and the flat-timing and tree scripts, each seen to fail on a
@@ -104,22 +108,21 @@ Closed:
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
 
-- The top's ECO stage: it repairs slew and hold on the extracted wires and
-  stopped in the router's pin access (DRT-1231) on one flop's SE pin, also
-  with the wires of every neighbouring cell removed. Until it runs, 152
-  pins stay over the slew limit.
-- The top's hold in shift: -28.5 ps at FF on 564 paths from the partitions'
-  outputs, which the flow's shift repair, run with SS and FF together, does
-  not see; it has to run with the fast corner alone.
-- Six clock pins at 60.2 ps against 60 ps (TT).
 - The PHY nets: their ports lie on the partitions' pins, so they have no
   top-level wire; the parasitics and port-buffer checks cannot see inside
   that connection (`tool:` rows).
-- The top's utilization (47.26% against 53%, set by the stack of partition,
+- The top's utilization (47.50% against 53%, set by the stack of partition,
   channel, macro row and strip).
-- The ECO round of the top stands in a file of its own beside a near copy
+- The ECO round of the top stands in a file of its own beside an older copy
   in `hold_fix.tcl`, so that the partition's routed stages keep their
   inputs; the two are to be merged when the partition's flow runs again.
+- A last hold ECO after the functional one, routing only its new cells'
+  nets, stopped with DRT-1231 and its fallback route kept 11 spacing
+  violations beside the core clock mux (run `route_15`); the functional
+  ECO routes every net but the clock tree's, and it judges hold on a net
+  that its slew repair splits with the parasitics of the whole net that
+  was, so such a net can come out faster once routed: -14.6 ps on two scan
+  paths in `route_14`; the worst hold of `route_15` is +1.1 ps.
 - The locked planned sizes are twice the specification's estimates (40,000
   and 36,000 cells against 20,000 and 18,000); the plan records the measured
   sizes.
