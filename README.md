@@ -73,7 +73,8 @@ top's from its run `route_15` (flow of commit b18eb21; its last hold ECO
 stage stopped in routing, so its functional ECO's database went to the
 finish stage, GDS and sign-off by the stages' own commands, and this
 commit's flow takes that path), recorded in `runs/runs.csv`,
-`runs/signoff.csv` and the records beside them.
+`runs/signoff.csv` and the records beside them. `.ci/run` passed on a
+clean clone of commit ad5c4ff (379 s).
 
 Closed:
 
