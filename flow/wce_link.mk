@@ -80,7 +80,7 @@ link-cts: link-place
 link-route: link-cts
 	@$(call link_stage,5_1_global_route,global_route.tcl,4_3_scan_repair.odb,5_1_global_route.odb)
 	@$(call link_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
-	@$(call link_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/wce_top/hold_fix.tcl flow/wce_top/extract.tcl)
+	@$(call link_stage,5_3_eco,eco.tcl,5_2_detail_route.odb,5_3_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl)
 
 # FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
 link-final: link-route

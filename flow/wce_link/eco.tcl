@@ -10,11 +10,11 @@ set ::clock_tree_built 1
 # in sign-off (scan_in[2] to a gated FIFO entry, run route_6). Here the routed
 # wires are extracted, the shift constraints are read as in the shift repair
 # (the clock gates live, the PHY inputs held 50 ps early), and each load pin
-# that misses gets a delay cell of its own (hold_fix.tcl). Only scan inputs
+# that misses gets a delay cell of its own (flow/eco/eco_round.tcl). Only scan inputs
 # are touched: a data input's delay would also slow its functional paths,
 # which this session does not time.
 exec env ECO_ODB=$build_dir/5_2_detail_route.odb ECO_SPEF=$build_dir/5_3_eco_input.spef \
-    openroad -exit -no_init -no_splash flow/wce_top/extract.tcl >@ stdout 2>@ stderr
+    openroad -exit -no_init -no_splash flow/eco/extract.tcl >@ stdout 2>@ stderr
 read_spef $build_dir/5_3_eco_input.spef
 
 # The shift repair wrote the copy of the shift constraints in which the
@@ -29,9 +29,9 @@ set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ S
 report_worst_slack -min
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-source flow/wce_top/hold_fix.tcl
+source flow/eco/eco_round.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
-eco_round {} FF 8 10 2 $build_dir/reports/5_3_eco_drc.rpt
+eco_round {} hold_eco FF 8 10 2 $build_dir/reports/5_3_eco_drc.rpt changed
 check_placement
 connect_supplies
 

@@ -1,13 +1,12 @@
 source flow/wce_top/session.tcl
-source [file dirname [info script]]/hold_fix.tcl
-source [file dirname [info script]]/eco_round.tcl
+source flow/eco/eco_round.tcl
 
 # SLEW AND HOLD ON THE ROUTED WIRES
 # The repairs so far judged slew and hold on estimated wires. Here the
 # routed wires are extracted, slew is repaired, and any load pin that still
-# misses hold at FF gets a delay cell of its own (hold_fix.tcl). The shift
+# misses hold at FF gets a delay cell of its own (flow/eco/eco_round.tcl). The shift
 # ECO before it left its new cells' nets with guides alone, and here every
-# net but the clock tree's is routed again from its guides (eco_round.tcl).
+# net but the clock tree's is routed again from its guides (flow/eco/eco_round.tcl).
 open_extracted $build_dir/5_3_shift_eco.odb $::env(FLOW_SDC) $build_dir/5_3_eco_input.spef
 source [file dirname [info script]]/phy_hold.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

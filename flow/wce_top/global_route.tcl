@@ -153,9 +153,9 @@ repair_timing -setup -setup_margin 10 -max_utilization 75
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -max_utilization 75
 # What the repair leaves is shown with its path, and gets delay cells on the
-# load pins alone (see hold_fix.tcl).
+# load pins alone (see flow/eco/eco_round.tcl).
 report_checks -path_delay min -corner FF -group_path_count 3 -fields {slew cap fanout} -digits 1
-source [file dirname [info script]]/hold_fix.tcl
+source flow/eco/eco_round.tcl
 detailed_placement
 hold_by_load_pins hold_groute FF 8 20 4 {estimate_parasitics -global_routing}
 # LAST SLEW REPAIR

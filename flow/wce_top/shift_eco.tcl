@@ -1,6 +1,5 @@
 source flow/wce_top/session.tcl
-source [file dirname [info script]]/hold_fix.tcl
-source [file dirname [info script]]/eco_round.tcl
+source flow/eco/eco_round.tcl
 
 # SHIFT HOLD ON THE ROUTED WIRES
 # The shift repair after the tree judged hold on placement estimates. On the
@@ -78,7 +77,7 @@ set chain_tuning {
     source flow/wce_top/phy_hold.tcl
 }
 # The new cells' nets are routed in detail by the functional ECO stage,
-# which routes every net again (eco_round.tcl), so this stage routes none.
+# which routes every net again (flow/eco/eco_round.tcl), so this stage routes none.
 eco_round $chain_tuning shift_hold {FF SS} 8 10 2 $build_dir/reports/5_3_shift_eco_drc.rpt none
 report_worst_slack -min
 check_placement

@@ -1,3 +1,23 @@
+# HOLD AND ECO ROUNDS OF BOTH LEVELS
+
+# EXTRACTED SESSION
+# Opens a routed database with SS and FF, reads an SDC with the tree built,
+# extracts the database in a session of its own (extract.tcl) and reads the
+# extraction at both corners. The kit has one set of extraction rules, so
+# each corner reads the same file.
+proc open_extracted {odb sdc spef} {
+    open_design $odb {SS FF}
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    exec env ECO_ODB=$odb ECO_SPEF=$spef \
+        openroad -exit -no_init -no_splash flow/eco/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+    report_worst_slack -min
+    report_worst_slack -max
+}
+
 # HOLD BY LOAD PIN
 # The resizer's hold repair delays a driver's whole net, and refuses where
 # the driver also starts a path with little setup slack. In the merge
@@ -86,10 +106,33 @@ proc hold_by_load_pins {prefix corner margin setup_margin rounds refresh} {
 # is locked while the new cells are legalized, so that no routed wire loses
 # its pin: with cells unlocked, legalizing moved the neighbours of 78 new
 # cells in the partition and left 599 nets broken. The wires of every net on
-# a new or resized cell are then destroyed and routed again. The caller sets
-# the routing layers. Returns the number of rerouted nets; stops if the
-# route leaves a violation.
-proc eco_round {repair corner margin setup_margin rounds markers} {
+# a new or resized cell are then destroyed. The caller sets the routing
+# layers. prefix names the delay cells, corners lists the corners where hold
+# is judged, in turn. route says what is routed in detail afterwards:
+#   none     nothing: the changed nets keep only their new guides, for a
+#            later round to route;
+#   changed  the changed nets alone;
+#   signal   every net but the clock tree's, from its guides, after their
+#            wires are destroyed;
+#   all      every net, from its guides, after all wires are destroyed.
+# The router computes access points only for the pins of the nets it is
+# given. When it then rips up a neighbouring net that it was not given, that
+# net's pins have none, and it stops with DRT-1231: on a flop's SE pin in
+# pin access in run route_12, and in a later pass in runs route_13 and
+# route_15 (u_coalescer.db_header[38] SE, whose scan-enable net no round had
+# touched). Each such pin's net then loses its wires too and the route is
+# run again, as often as the router names new pins. The earlier fallback,
+# routing every signal net again, rerouted the clock tree's neighbours and
+# left 11 spacing violations beside the core clock mux (run route_15).
+# Rerouting the clock tree in run route_13 took one leaf's input wire from
+# about 25 to 68 ps at FF and left two flops 13.6 ps short of hold, so the
+# tree keeps its wires unless the router names one of its pins.
+# Returns the number of nets routed again; stops if the route leaves a
+# violation.
+proc eco_round {repair prefix corners margin setup_margin rounds markers route} {
+    if {$route ni {none changed signal all}} {
+        error "eco_round: route must be none, changed, signal or all, not $route"
+    }
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -99,7 +142,9 @@ proc eco_round {repair corner margin setup_margin rounds markers} {
     # The resizer's insertion needs the detailed placer's grid.
     detailed_placement
     uplevel #0 $repair
-    hold_by_load_pins hold_eco $corner $margin $setup_margin $rounds {}
+    foreach corner $corners {
+        hold_by_load_pins ${prefix}_$corner $corner $margin $setup_margin $rounds {}
+    }
 
     # New and resized cells move; every other placed cell is locked.
     set changed {}
@@ -113,8 +158,20 @@ proc eco_round {repair corner margin setup_margin rounds markers} {
             lappend locked $inst
         }
     }
+    # PADDING
+    # Each new or resized cell keeps one free site on either side while it
+    # is legalized. Abutted to a routed flop, a new cell took the access
+    # points of the flop's SE pin, and the router stopped in pin access
+    # (DRT-1231 on u_window.gen_slice[5].u_slice.release_data[23] SE, run
+    # route_12), with or without that flop's wires destroyed.
     if {[llength $changed] > 0} {
+        foreach inst $changed {
+            dpl::set_padding_inst $inst 1 1
+        }
         detailed_placement
+        foreach inst $changed {
+            dpl::set_padding_inst $inst 0 0
+        }
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -134,13 +191,60 @@ proc eco_round {repair corner margin setup_margin rounds markers} {
         }
     }
     global_route -end_incremental
-    puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-    if {[dict size $nets] > 0} {
-        file delete -force $markers
-        detailed_route -output_drc $markers -verbose 1
-        if {![file exists $markers] || [file size $markers] > 0} {
-            error "the ECO route left violations, see $markers"
+    # Every other net loses its wires once the guides are up to date.
+    if {$route in {signal all}} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {$route eq "all" || [$net getSigType] ne "CLOCK"} {
+                dict set nets [$net getName] $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
         }
+    }
+    puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets without wires, route $route"
+    if {$route eq "none" || [dict size $nets] == 0} {
+        return [dict size $nets]
+    }
+    set route_log [file rootname $markers].log
+    for {set attempt 1} {1} {incr attempt} {
+        file delete -force $markers $route_log
+        if {![catch {tee -file $route_log [list detailed_route -output_drc $markers -verbose 1]} message]} {
+            break
+        }
+        if {![string match *DRT-1231* $message] || $attempt > 12} {
+            error $message
+        }
+        set log [open $route_log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+        close $log
+        set added 0
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin in the router's message"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+                continue
+            }
+            dict set nets [$net getName] $net
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: $pin has no access point; [$net getName] loses its wires too"
+            incr added
+        }
+        if {$added == 0} {
+            error "eco: the router stopped ($message) on no pin that could be freed"
+        }
+    }
+    if {![file exists $markers] || [file size $markers] > 0} {
+        error "the ECO route left violations, see $markers"
     }
     return [dict size $nets]
 }

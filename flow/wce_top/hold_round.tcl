@@ -1,0 +1,29 @@
+source flow/wce_top/session.tcl
+source flow/eco/eco_round.tcl
+
+set round $::env(ECO_ROUND)
+open_extracted $::env(ECO_INPUT) $::env(FLOW_SDC) $build_dir/5_4_hold_round_$round.spef
+source [file dirname [info script]]/phy_hold.tcl
+
+proc worst_hold {} {
+    set paths [find_timing_paths -path_delay min -corner FF -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "hold round: no hold path at FF"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set worst [worst_hold]
+set cells 0
+if {$worst < $::env(ECO_MARGIN)} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    set before [llength [[ord::get_db_block] getInsts]]
+    eco_round {} hold_last_$round FF $::env(ECO_MARGIN) 10 2 $build_dir/reports/5_4_hold_round_${round}_drc.rpt changed
+    set cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+    check_placement
+    connect_supplies
+    write_db $::env(ECO_OUTPUT)
+}
+set file [open $::env(ECO_FIGURES) w]
+puts $file [format "worst_hold_ps=%.1f\ndelay_cells=%d" $worst $cells]
+close $file
