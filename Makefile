@@ -11,6 +11,7 @@ include model/model.mk
 include tb/bench.mk
 include scripts/scripts.mk
 include scripts/flat.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Sources, bench, coverage and mutants of both levels, the partition through global
