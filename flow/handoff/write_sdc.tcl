@@ -128,7 +128,7 @@ $replay eval {
   set ::propagated {}
   proc create_clock {args} {
     if {[string match {\[get_*} [lindex $args end]]} {
-      lappend ::sourced_clocks [dict get $args -name]
+      lappend ::sourced_clocks [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
     }
     emit create_clock $args
   }
@@ -168,19 +168,20 @@ $replay eval {
     line set_clock_latency $args
   }
 
-  # Port delays count from the clock's mean register arrival, written here as
-  # a figure added to the budget.
+  # Port delays count from the clock's mean register arrival. An input then
+  # arrives that much later, and an output is required that much later.
   proc at_mean_arrival {clock} {
     set arrival [dict get $::counted $clock]
-    comments
     set ideal [lmap name $::sourced_clocks {expr {$name in $::propagated ? [continue] : $name}}]
     if {[llength $ideal]} {
-      lappend ::lines "# The measurement propagates every clock with a source, as the routed trees require."
+      lappend ::lines "" "# PROPAGATION" "# The measurement propagates every clock with a source, as the routed trees require."
       line set_propagated_clock [list "\[get_clocks [word $ideal]\]"]
       lappend ::propagated {*}$ideal
     }
+    comments
     lappend ::lines "# $clock: mean register arrival $arrival ps at $::corner, measured with mean_clock_arrival on $::run."
-    lappend ::lines "# The port delays that follow add it to their budgets."
+    lappend ::lines "# The input delays that follow add it to their budgets, and the output delays take it from theirs,"
+    lappend ::lines "# because the neighbour's register sees the same insertion."
     return [list -clock $clock -mean $clock]
   }
 
@@ -193,7 +194,8 @@ $replay eval {
         set at [lsearch -exact $arguments $side]
         if {$at >= 0} {
           set budget [lindex $arguments [expr {$at + 1}]]
-          set total [format %.1f [expr {$budget + [dict get $::counted $clock]}]]
+          set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+          set total [format %.1f [expr {$budget + $sign * [dict get $::counted $clock]}]]
           set arguments [lreplace $arguments [expr {$at + 1}] [expr {$at + 1}] $total]
         }
       }
@@ -216,6 +218,7 @@ set lines [$replay eval {set ::lines}]
 interp delete $replay
 
 # OUTPUT
+file mkdir [file dirname $output]
 set sdc [open $output w]
 puts $sdc "# Written by flow/handoff/write_sdc.tcl from $source_sdc on $run, corner $corner."
 puts $sdc "# Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured"
