@@ -68,12 +68,12 @@ handoff-sdc:
 # The kit has one extraction rule set, so the SPEF of every corner is the
 # same extraction, copied under each corner's name.
 handoff-copies:
-	@extra=""; $(call handoff_stage,copies_wce_link,$(addprefix $(HANDOFF)/wce_link/wce_link,.gds .v _SS.spef _TT.spef _FF.spef),\
+	@extra=""; $(call handoff_stage,copies_wce_link,$(addprefix $(HANDOFF)/wce_link/wce_link,.gds .v _SS.spef _TT.spef _FF.spef _copies.txt),\
 	  $(LINK_BUILD)/final.gds $(LINK_BUILD)/final.v $(LINK_BUILD)/final.spef flow/handoff/copy.sh,\
-	  flow/handoff/copy.sh $(LINK_BUILD) $(HANDOFF)/wce_link wce_link)
-	@extra=""; $(call handoff_stage,copies_wce_top,$(addprefix $(HANDOFF)/wce_top/wce_top,.gds .v _SS.spef _TT.spef _FF.spef),\
+	  flow/handoff/copy.sh $(LINK_BUILD) $(HANDOFF)/wce_link wce_link $(HANDOFF_LINK_RUN))
+	@extra=""; $(call handoff_stage,copies_wce_top,$(addprefix $(HANDOFF)/wce_top/wce_top,.gds .v _SS.spef _TT.spef _FF.spef _copies.txt),\
 	  $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef flow/handoff/copy.sh,\
-	  flow/handoff/copy.sh $(TOP_BUILD) $(HANDOFF)/wce_top wce_top)
+	  flow/handoff/copy.sh $(TOP_BUILD) $(HANDOFF)/wce_top wce_top $(HANDOFF_TOP_RUN))
 
 # PHY BLACK BOX AND SOUTH PIN ORDER
 # The pin table and the constraints are small and go to handoff/ in the
@@ -83,10 +83,10 @@ handoff-phy: handoff-sdc
 	  env HANDOFF_ODB=$(TOP_BUILD)/final.odb HANDOFF_PINS=$(HANDOFF)/wce_top/pins.txt \
 	  openroad -exit -no_init -no_splash flow/handoff/pins.tcl)
 	@extra=""; $(call handoff_stage,phy,$(HANDOFF)/phy/wce_top_phy.v $(HANDOFF)/phy/south_pins.txt,\
-	  $(HANDOFF)/wce_top/pins.txt $(TOP_BUILD)/final.v signoff/wce_top.limits.toml flow/handoff/phy_view.py \
+	  $(HANDOFF)/wce_top/pins.txt $(TOP_BUILD)/final.v signoff/wce_top.limits.toml signoff/wce_top.toml doc/interface.rst flow/handoff/phy_view.py \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/wce_top/sdc/$(mode)_$(corner).sdc $(HANDOFF)/wce_link/sdc/$(mode)_$(corner).figures)),\
 	  $(PYTHON_EXE) flow/handoff/phy_view.py --handoff $(HANDOFF) --netlist $(TOP_BUILD)/final.v \
-	  --limits signoff/wce_top.limits.toml --run $(HANDOFF_TOP_RUN) --link-run $(HANDOFF_LINK_RUN))
+	  --limits signoff/wce_top.limits.toml --limits signoff/wce_top.toml --run $(HANDOFF_TOP_RUN) --link-run $(HANDOFF_LINK_RUN))
 	@mkdir -p handoff/wce_link handoff/wce_top handoff/phy
 	@cp $(HANDOFF)/wce_link/sdc/*.sdc handoff/wce_link/
 	@cp $(HANDOFF)/wce_top/sdc/*.sdc handoff/wce_top/

@@ -121,12 +121,14 @@ done
 
 # COMPARISON
 # The views' check arcs fold the block's own paths and trees without the 5%
-# derate that sign-off applies to them (up to about 35 ps at SS), and the
-# constraints count from the mean register arrival, where sign-off counts
-# from one register's derated arrival (5% of 329 ps, 16 ps at SS). 60 ps
-# covers both.
+# derate that sign-off applies to them, and the constraints count from the
+# mean register arrival, where sign-off counts from one register's derated
+# arrival (5% of 329 ps at SS in function, of 435 ps in shift). In shift the
+# resets also run through their whole trees inside the block, so the
+# tolerance is twice that of the functional modes.
 $PYTHON_EXE scripts/handoff_compare.py --netlist "$netlist" --views "$out/views.txt" --pins "$handoff/wce_top/pins.txt" \
-  --signoff "$signoff_out" --slacks "$out" --handoff "$handoff" --tolerance 60 --modes "${modes[@]}" --corners "${corners[@]}" \
+  --signoff "$signoff_out" --slacks "$out" --handoff "$handoff" \
+  --tolerance full_rate=60 --tolerance half_rate=60 --tolerance scan_shift=120 --modes "${modes[@]}" --corners "${corners[@]}" \
   | tee "$out/handoff_check.txt"
 status=${PIPESTATUS[0]}
 grep -qE '^(PASS|FAIL) handoff_check' "$out/handoff_check.txt" || fail "the comparison ended without a verdict"

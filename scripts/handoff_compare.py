@@ -11,11 +11,12 @@ parser.add_argument("--pins", required=True)
 parser.add_argument("--signoff", required=True)
 parser.add_argument("--slacks", required=True)
 parser.add_argument("--handoff", required=True)
-parser.add_argument("--tolerance", type=float, required=True)
+parser.add_argument("--tolerance", action="append", required=True, help="MODE=PS")
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 options = parser.parse_args()
 failures = []
+tolerances = {mode: float(value) for mode, value in (entry.split("=") for entry in options.tolerance)}
 
 # PORTS OF THE FINAL NETLIST
 netlist = Path(options.netlist).read_text()
@@ -85,7 +86,7 @@ print(f"obstructed over the whole outline: {', '.join(covered)}")
 # PORT TIMING AGAINST SIGN-OFF
 # A port's slack is its worst path's, from an input or to an output, in ps.
 print()
-print(f"port slack in ps, hand-off views against sign-off; tolerance {options.tolerance:g} ps")
+print(f"port slack in ps, hand-off views against sign-off; tolerance {', '.join(f'{value:g} ps in {mode}' for mode, value in tolerances.items())}")
 print("setup and hold are the worst port slack of the views and of sign-off; bounded checks are set_max_delay")
 print("-ignore_clock_latency bounds, which the views cannot time without the block's tree, shown apart")
 print(f"{'mode':11} {'corner':6} {'ports':>5} {'setup view':>10} {'signoff':>8} {'hold view':>10} {'signoff':>8} {'largest difference':>22} {'bounded':>7} {'largest bounded':>22}")
@@ -127,9 +128,9 @@ for mode in options.modes:
         timed = [key for key in shared if not (key[0] in bounded and key[1] == "max")]
         differences = sorted(((abs(view[key] - signoff[key]), key) for key in timed), reverse=True)
         apart = sorted(((abs(view[key] - signoff[key]), key) for key in shared if key not in timed), reverse=True)
-        over = [entry for entry in differences if entry[0] > options.tolerance]
+        over = [entry for entry in differences if entry[0] > tolerances[mode]]
         if over:
-            failures.append(f"{mode} {corner}: {len(over)} port checks differ from sign-off by more than {options.tolerance:g} ps, worst {over[0][1][0]} ({over[0][1][1]}) by {over[0][0]:.1f} ps")
+            failures.append(f"{mode} {corner}: {len(over)} port checks differ from sign-off by more than {tolerances[mode]:g} ps, worst {over[0][1][0]} ({over[0][1][1]}) by {over[0][0]:.1f} ps")
         negative = [key for key in shared if view[key] < 0]
         if negative:
             failures.append(f"{mode} {corner}: {len(negative)} port checks fail in the views, first {negative[0][0]}")
@@ -147,4 +148,4 @@ for failure in failures:
     print(f"FAIL handoff_check: {failure}")
 if failures:
     sys.exit(1)
-print(f"PASS handoff_check: the top's abstract and Liberty match its netlist, and its ports time within {options.tolerance:g} ps of sign-off")
+print("PASS handoff_check: the top's abstract and Liberty match its netlist, and its ports time within the tolerance of sign-off")

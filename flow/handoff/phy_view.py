@@ -8,7 +8,7 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--limits", required=True)
+parser.add_argument("--limits", action="append", required=True)
 parser.add_argument("--interface", default="doc/interface.rst")
 parser.add_argument("--run", required=True)
 parser.add_argument("--link-run", required=True)
@@ -91,11 +91,13 @@ if missing:
 # The budget of each port and mode comes from the locked limits; the clock
 # that it counts from, and the measured arrival added to it, from the
 # hand-off constraints at each corner.
-limits = tomllib.loads(Path(options.limits).read_text())
+entries = []
+for path in options.limits:
+    entries += tomllib.loads(Path(path).read_text()).get("timing", {}).get("port", [])
 
 
 def limit(port, mode):
-    for entry in limits["timing"]["port"]:
+    for entry in entries:
         if mode in entry.get("modes", modes) and any(fnmatch.fnmatchcase(port, pattern) for pattern in entry["name"]):
             if "input_ns" in entry or "output_ns" in entry:
                 return entry
@@ -106,8 +108,8 @@ def constraints(mode, corner):
     sdc = (handoff / "wce_top" / "sdc" / f"{mode}_{corner}.sdc").read_text()
     found = {"delay": [], "clock": {}, "latency": {}, "case": [], "bound": [], "mean": {}}
     for line in sdc.splitlines():
-        objects = re.search(r"\[get_(?:ports|clocks) \{?([^}\]]*)\}?\]", line)
-        patterns = objects.group(1).split() if objects else []
+        objects = re.search(r"\[get_(?:ports|clocks) (?:\{([^}]*)\}|(\S+?))\]", line)
+        patterns = (objects.group(1) or objects.group(2)).split() if objects else []
         if match := re.match(r"set_(input|output)_delay -clock (\S+) -(max|min) (\S+)", line):
             found["delay"].append((match.group(1), match.group(2), match.group(3), float(match.group(4)), patterns))
         elif match := re.match(r"create_clock -name (\S+) -period (\S+) \[get_ports (\S+)\]", line):
@@ -124,8 +126,9 @@ def constraints(mode, corner):
     return found
 
 
+# SDC patterns, in which only * is a wildcard and brackets are bus bits.
 def matches(port, patterns):
-    return any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)
+    return any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), port) for pattern in patterns)
 
 
 def budget(port, mode, found):
@@ -143,7 +146,7 @@ def budget(port, mode, found):
         entry = limit(port, mode)
         key = f"{kind}_ns"
         if entry is None or key not in entry:
-            errors.append(f"{port} in {mode}: no {key} in {options.limits}")
+            errors.append(f"{port} in {mode}: no {key} in {' or '.join(options.limits)}")
             return "?"
         low, high = (1000 * value for value in entry[key])
         arrival = found["mean"].get(clock, 0.0) * (1 if kind == "input" else -1)
@@ -163,7 +166,7 @@ for order, (name, direction, layer, x, y) in enumerate(south):
     bus = re.fullmatch(r"(\w+)\[(\d+)\]", name)
     port, bit = (bus.group(1), bus.group(2)) if bus else (name, "-")
     budgets = [budget(name, mode, found[(mode, "SS")]) for mode in modes]
-    rows.append([str(order), port, bit, direction[:3], layer, f"{x:.3f}", f"{y:.3f}", *budgets])
+    rows.append([str(order), port, bit, {"input": "in", "output": "out"}.get(direction, direction), layer, f"{x:.3f}", f"{y:.3f}", *budgets])
 
 # MODULE CLOCK INSERTION
 measured = {}
@@ -176,7 +179,7 @@ for mode in modes:
 
 out = [
     f"# Written by flow/handoff/phy_view.py from top run {options.run} (final.odb pins, hand-off constraints)",
-    f"# and partition run {options.link_run} (measured module-clock arrivals), with {options.limits}.",
+    f"# and partition run {options.link_run} (measured module-clock arrivals), with {' and '.join(options.limits)}.",
     "# South edge of wce_top, west to east. x and y are the pin centre in um from the die's lower left corner.",
     "# Budgets are min/max in ps, input (in) or output (ou) delay from the named clock, whose edge at the",
     "# port stands for the PHY's clock at the partition's registers; async is a set_max_delay bound in ps",

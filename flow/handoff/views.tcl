@@ -19,3 +19,17 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+
+# ORIGIN
+set origin "Written by flow/handoff/views.tcl from final.odb and final.spef of [dict get {wce_link partition wce_top top} $level] run $::env(HANDOFF_RUN)"
+proc prepend {file line} {
+  set text [exec cat $file]
+  set channel [open $file w]
+  puts $channel $line
+  puts $channel $text
+  close $channel
+}
+prepend $views/${level}_$corner.lib "/* $origin, corner $corner. */"
+if {$corner eq "SS"} {
+  prepend $views/$level.lef "# $origin."
+}

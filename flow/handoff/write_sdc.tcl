@@ -22,7 +22,7 @@ read_sdc $source_sdc
 
 set counted {}
 foreach file [list $source_sdc constraints/$level/common.tcl] {
-  if {[file exists $file]} {
+  if {$file eq $source_sdc || [string match *common.tcl* [exec cat $source_sdc]]} {
     foreach {match clock} [regexp -all -inline {at_mean_arrival\s+(\S+)\]} [exec cat $file]] {
       dict set counted $clock [format %.1f [mean_clock_arrival $clock]]
     }
