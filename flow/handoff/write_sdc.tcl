@@ -30,6 +30,19 @@ foreach file [list $source_sdc constraints/$level/common.tcl] {
 }
 puts "mean arrivals at $corner: $counted"
 
+# An STA adds a generated clock's latency up to its definition point to that
+# clock's port delays itself, so only the arrival beyond it is written.
+set before {}
+dict for {clock arrival} $counted {
+  set object [sta::find_clock $clock]
+  if {[$object is_generated]} {
+    set pin [lindex [$object sources] 0]
+    set latency [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock $corner]
+    dict set before $clock [list [sta::get_full_name $pin] [format %.1f [sta::time_sta_ui $latency]]]
+  }
+}
+puts "latency before the definition point: $before"
+
 # The partition's own measurement, where the top's virtual clocks stand for it.
 set partition_arrival {}
 if {[info exists ::env(HANDOFF_LINK_FIGURES)]} {
@@ -51,12 +64,14 @@ set replay [interp create]
 $replay eval [list set ::clock_tree_built 1]
 $replay eval [list set ::env(SIGNOFF_ROLE) $role]
 $replay eval [list set ::counted $counted]
+$replay eval [list set ::before $before]
 $replay eval [list set ::corner $corner]
 $replay eval [list set ::run $run]
 $replay eval [list set ::partition_arrival $partition_arrival]
 $replay eval {
   set ::lines {}
   set ::shown {}
+  set ::written {}
 
   proc word {value} {
     if {[regexp {^\[(get_|all_).*\]$} $value] || [string is double -strict $value]} {
@@ -180,6 +195,13 @@ $replay eval {
     }
     comments
     lappend ::lines "# $clock: mean register arrival $arrival ps at $::corner, measured with mean_clock_arrival on $::run."
+    if {[dict exists $::before $clock]} {
+      lassign [dict get $::before $clock] pin latency
+      set arrival [format %.1f [expr {$arrival - $latency}]]
+      lappend ::lines "# Of these, $latency ps lie before the clock's definition point at $pin, which an STA"
+      lappend ::lines "# adds to the port delays of a generated clock itself, so $arrival ps are written."
+    }
+    dict set ::written $clock $arrival
     lappend ::lines "# The input delays that follow add it to their budgets, and the output delays take it from theirs,"
     lappend ::lines "# because the neighbour's register sees the same insertion."
     return [list -clock $clock -mean $clock]
@@ -195,7 +217,7 @@ $replay eval {
         if {$at >= 0} {
           set budget [lindex $arguments [expr {$at + 1}]]
           set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-          set total [format %.1f [expr {$budget + $sign * [dict get $::counted $clock]}]]
+          set total [format %.1f [expr {$budget + $sign * [dict get $::written $clock]}]]
           set arguments [lreplace $arguments [expr {$at + 1}] [expr {$at + 1}] $total]
         }
       }
