@@ -42,12 +42,14 @@ set_propagated_clock [get_clocks {phy_full phy_half core_clk phy_full_mux}]
 
 # PHY INTERFACE
 # phy_full_mux: mean register arrival 174.5 ps at FF, measured with mean_clock_arrival on partition run route_7.
+# Of these, 83.7 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
+# adds to the port delays of a generated clock itself, so 90.8 ps are written.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock phy_full_mux -max 574.5 [get_ports {rx_data[*] rx_valid}]
-set_input_delay -clock phy_full_mux -min 214.5 [get_ports {rx_data[*] rx_valid}]
-set_output_delay -clock phy_full_mux -max 225.5 [get_ports {sideband[*]}]
-set_output_delay -clock phy_full_mux -min -174.5 [get_ports {sideband[*]}]
+set_input_delay -clock phy_full_mux -max 490.8 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock phy_full_mux -min 130.8 [get_ports {rx_data[*] rx_valid}]
+set_output_delay -clock phy_full_mux -max 309.2 [get_ports {sideband[*]}]
+set_output_delay -clock phy_full_mux -min -90.8 [get_ports {sideband[*]}]
 
 # CORE INTERFACE
 # Both sides of every north pin are registers, so the period is split

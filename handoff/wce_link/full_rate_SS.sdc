@@ -42,12 +42,14 @@ set_propagated_clock [get_clocks {phy_full phy_half core_clk phy_full_mux}]
 
 # PHY INTERFACE
 # phy_full_mux: mean register arrival 280.5 ps at SS, measured with mean_clock_arrival on partition run route_7.
+# Of these, 138.4 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
+# adds to the port delays of a generated clock itself, so 142.1 ps are written.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock phy_full_mux -max 680.5 [get_ports {rx_data[*] rx_valid}]
-set_input_delay -clock phy_full_mux -min 320.5 [get_ports {rx_data[*] rx_valid}]
-set_output_delay -clock phy_full_mux -max 119.5 [get_ports {sideband[*]}]
-set_output_delay -clock phy_full_mux -min -280.5 [get_ports {sideband[*]}]
+set_input_delay -clock phy_full_mux -max 542.1 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock phy_full_mux -min 182.1 [get_ports {rx_data[*] rx_valid}]
+set_output_delay -clock phy_full_mux -max 257.9 [get_ports {sideband[*]}]
+set_output_delay -clock phy_full_mux -min -142.1 [get_ports {sideband[*]}]
 
 # CORE INTERFACE
 # Both sides of every north pin are registers, so the period is split

@@ -42,12 +42,14 @@ set_propagated_clock [get_clocks {phy_full phy_half core_clk phy_full_mux}]
 
 # PHY INTERFACE
 # phy_full_mux: mean register arrival 211.6 ps at TT, measured with mean_clock_arrival on partition run route_7.
+# Of these, 103.0 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
+# adds to the port delays of a generated clock itself, so 108.6 ps are written.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock phy_full_mux -max 611.6 [get_ports {rx_data[*] rx_valid}]
-set_input_delay -clock phy_full_mux -min 251.6 [get_ports {rx_data[*] rx_valid}]
-set_output_delay -clock phy_full_mux -max 188.4 [get_ports {sideband[*]}]
-set_output_delay -clock phy_full_mux -min -211.6 [get_ports {sideband[*]}]
+set_input_delay -clock phy_full_mux -max 508.6 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock phy_full_mux -min 148.6 [get_ports {rx_data[*] rx_valid}]
+set_output_delay -clock phy_full_mux -max 291.4 [get_ports {sideband[*]}]
+set_output_delay -clock phy_full_mux -min -108.6 [get_ports {sideband[*]}]
 
 # CORE INTERFACE
 # Both sides of every north pin are registers, so the period is split

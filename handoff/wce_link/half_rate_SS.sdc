@@ -42,12 +42,14 @@ set_propagated_clock [get_clocks {phy_full phy_half core_clk phy_half_mux}]
 
 # PHY INTERFACE
 # phy_half_mux: mean register arrival 278.6 ps at SS, measured with mean_clock_arrival on partition run route_7.
+# Of these, 136.4 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
+# adds to the port delays of a generated clock itself, so 142.2 ps are written.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock phy_half_mux -max 1078.6 [get_ports {rx_data[*] rx_valid}]
-set_input_delay -clock phy_half_mux -min 318.6 [get_ports {rx_data[*] rx_valid}]
-set_output_delay -clock phy_half_mux -max 521.4 [get_ports {sideband[*]}]
-set_output_delay -clock phy_half_mux -min -278.6 [get_ports {sideband[*]}]
+set_input_delay -clock phy_half_mux -max 942.2 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock phy_half_mux -min 182.2 [get_ports {rx_data[*] rx_valid}]
+set_output_delay -clock phy_half_mux -max 657.8 [get_ports {sideband[*]}]
+set_output_delay -clock phy_half_mux -min -142.2 [get_ports {sideband[*]}]
 
 # CORE INTERFACE
 # Both sides of every north pin are registers, so the period is split
