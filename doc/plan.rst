@@ -90,10 +90,12 @@ half rate flits arrive every 8 ns and the margin is larger.
 
 A FIFO read by ``flit_read`` in cycle T shows its next head at its pins from
 cycle T+2, and the top's copy of the head registers shows it from T+3. The
-top therefore reads one FIFO at most every fourth cycle, which equals its
-arrival rate at full rate. The sustained workload stripes sequence numbers
-over the four modules in turn, so each FIFO is read exactly once in four
-cycles and the block still delivers one flit a cycle.
+merge control chooses it again in T+3 at the earliest, so its next read is in
+T+4. The top therefore reads one FIFO at most every fourth cycle, which
+equals its arrival rate at full rate and leaves no spare read rate. The
+sustained workload stripes sequence numbers over the four modules in turn, so
+each FIFO is read exactly once in four cycles and the block still delivers
+one flit a cycle.
 
 Top ``wce_top``
 ---------------
@@ -268,9 +270,12 @@ nanosecond, which is one per core cycle. Each stage of the top takes one
 flit a cycle. The merge reads one FIFO a cycle, classify writes one slot a
 cycle, each bank macro has a read and a write port, the release loop
 releases one flit a cycle and the coalescer sends at most one beat a cycle.
-Each FIFO can be read every other cycle, twice its arrival rate, so no
-FIFO backs up while the others are served. The workload run measures this
-(see Verification).
+Each FIFO can be read at most every fourth cycle (a read in cycle T, the
+next in T+4), which equals its arrival rate at full rate, as under FIFO
+depth. A FIFO whose turn goes to an older head on another module therefore
+does not catch up while its module sends at full rate, and its backlog only
+shrinks when its own flits pause or arrive less often than every fourth core
+cycle. The workload run measures this (see Verification).
 
 A module at half rate delivers half as many flits, and the core then has idle
 cycles. The core clock does not change with the rate.
