@@ -540,7 +540,9 @@ Where requests meet
   cycle, because one FIFO is read a cycle. Copies in any two cycles: the first
   is stored and the second is dropped as a duplicate. Copies at two FIFO
   heads at once: the merge takes one (round-robin among modules) and the
-  other is dropped later.
+  other is dropped later. Of the tied modules it reads the first after the
+  module read last, in the order 0, 1, 2, 3, 0. Cycles without a read leave
+  that order as it is.
 - An arrival for the slot being released: a copy of the flit at ``rel_ptr``
   finds its scoreboard bit set and is dropped. A flit for the same slot one
   window later cannot arrive, because the partition refuses it.

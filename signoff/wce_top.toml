@@ -36,6 +36,22 @@ lef = "$views/wce_link.lef"
 gds = "build/wce_link/final.gds"
 lib = { slow = "$views/wce_link_SS.lib", typical = "$views/wce_link_TT.lib", fast = "$views/wce_link_FF.lib" }
 
+# EXTRA RUNS OF THE SAME BENCH
+# The design file holds the twelve runs that a bench may have. These add the
+# round-robin tie of two heads of equal age, and each reset alone at its
+# minimum length with the first access the interface allows after it.
+[[extra_bench]]
+top = "wce_top_tb"
+files = ["tb/wce_tb_pkg.sv", "tb/wce_top_tb.sv"]
+plusargs = [
+  "+test=tie +seed=12",
+  "+test=reset_alone +reset=core_rst_n +seed=21",
+  "+test=reset_alone +reset=m0_phy_rst_n +seed=22",
+  "+test=reset_alone +reset=m1_phy_rst_n +seed=23",
+  "+test=reset_alone +reset=m2_phy_rst_n +seed=24",
+  "+test=reset_alone +reset=m3_phy_rst_n +seed=25",
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

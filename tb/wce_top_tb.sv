@@ -9,6 +9,7 @@ module wce_top_tb;
   localparam int AWAITING = 64;
   localparam int FORCED = 32;
   localparam int MAX_ERRORS = 20;
+  localparam int PPM_WINDOW = 10000;    // core cycles in each window of the ppm run
 
   localparam int ANSWER_EITHER = 0;
   localparam int ANSWER_ACK = 1;
@@ -41,6 +42,7 @@ module wce_top_tb;
   bit checks_on = 1'b0;
   bit random_inputs = 1'b0;
   int errors = 0;
+  int ppm_windows = 20;
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -52,6 +54,8 @@ module wce_top_tb;
   int core_start_ps = 250;
   int module_period_ps [4] = '{default: 1000};
   int module_start_ps [4] = '{default: 100};
+  int module_ppm [4] = '{default: 0};    // word clock frequency offset, parts per million
+  int full_high_ps = 0;                  // high phase of every phy_full_clk, 0 for half its period
   int core_cycle = 0;
 
   // DUT PORTS
@@ -159,6 +163,13 @@ module wce_top_tb;
       #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
     end
   end
+
+  // A clock off its nominal rate by a few ppm has a period a fraction of a picosecond longer, so
+  // each edge is placed from the number of edges since the first and rounded to the simulator's
+  // step. Adding up rounded half periods would lose the offset.
+  function automatic real offset_half_ns(input int period_ps, input int ppm);
+    return real'(period_ps) / 2000.0 * 1.0e6 / (1.0e6 + real'(ppm));
+  endfunction
 
   initial begin : scan_clock
     forever begin
@@ -348,6 +359,11 @@ module wce_top_tb;
   int ignored_answers = 0;
   int double_crc_done = 0;
   int double_crc_between = 0;
+  int copies_again = 0;           // copies of flits that were sent before
+  int extra_duplicates = 0;       // crafted copies that the top must drop as duplicates
+  real crafted_from [4] = '{default: 0.0};
+  real crafted_until [4] = '{default: 0.0};
+  int crafted_next_seq = 0;
 
   copy_t forced_copy [4*FORCED];
   int forced_head [4] = '{default: 0};
@@ -423,6 +439,9 @@ module wce_top_tb;
     entry.bits = {64'd0, flit_body[place]};
     if (!flit_acked[place] && index >= oldest_unacked + WINDOW) begin
       fail($sformatf("bench: sender broke the window rule with index %0d, oldest unacknowledged %0d", index, oldest_unacked));
+    end
+    if (flit_sent[place]) begin
+      copies_again++;
     end
     flit_sent[place] = 1'b1;
     flit_last_module[place] = m;
@@ -532,10 +551,19 @@ module wce_top_tb;
   function automatic copy_t sender_pick(input int m);
     copy_t entry;
     copy_t forced;
+    logic [447:0] body;
     int id;
     entry = idle_copy();
     if (phy_drain[m]) begin
       return entry;
+    end
+
+    // crafted writes with numbers that would be new after a restart, in every slot of a window
+    if ($realtime >= crafted_from[m] && $realtime < crafted_until[m]) begin
+      body = {random_data(), flit_header(12'(crafted_next_seq % 16), KIND_WRITE, 8'(rand_range(0, 7)), 2'd3,
+                                         16'($urandom), 22'($urandom))};
+      crafted_next_seq++;
+      return crafted_copy(body, ANSWER_EITHER);
     end
     while (forced_count[m] > 0) begin
       forced = pop_forced(m);
@@ -628,6 +656,7 @@ module wce_top_tb;
 
   function automatic void sender_start();
     later_acks = 0;
+    extra_duplicates = 0;
     repeat_acks = 0;
     sender_active = 1'b1;
     sender_start_time = $realtime;
@@ -664,6 +693,14 @@ module wce_top_tb;
   int lock_losses [4] = '{default: 0};
   bit same_base = 1'b0;
   int injected_crc [4] = '{default: 0};
+  bit reset_noise [4] = '{default: 1'b0};   // words with rx_valid high while phy_rst_n is low
+  bit quiet_least = 1'b0;                  // rx_valid rises at the first clock the PHY may raise it
+  bit first_after_train [4] = '{default: 1'b0};
+  int watch_module = -1;                   // module and release of a core reset whose first module
+  real watch_release = -1.0;               // clock must carry a crafted flit at the pins
+  int first_cycle_accesses = 0;
+  bit ack_after_train = 1'b0;              // the first flit after training must be acknowledged
+  int first_acks_checked = 0;
 
   function automatic real module_clock_ns(input int m);
     return (phy_half[m] ? 2.0 : 1.0) * full_ns(m);
@@ -738,6 +775,7 @@ module wce_top_tb;
     k = words_made[m];
     if (k == 0) begin
       phy_trained[m] = 1'b1;
+      first_after_train[m] = 1'b1;
       if (resend_on_train[m]) begin
         resend_on_train[m] = 1'b0;
         sender_go_back(m);
@@ -787,8 +825,8 @@ module wce_top_tb;
       phy_begin_training(m);
     end
     if (!phy_up[m]) begin
-      rx_valid[m] = random_inputs ? 1'($urandom) : 1'b0;
-      rx_data[m] = random_inputs ? {$urandom, $urandom, $urandom, $urandom} : '0;
+      rx_valid[m] = random_inputs ? 1'($urandom) : reset_noise[m];
+      rx_data[m] = (random_inputs || reset_noise[m]) ? {$urandom, $urandom, $urandom, $urandom} : '0;
       return;
     end
 
@@ -988,6 +1026,18 @@ module wce_top_tb;
                        && entry.id - epoch_base <= released_index_at($realtime - 40.0 * tick);
     if (awaiting_expected[item] == ANSWER_REFUSAL && stall_predict) begin
       predicted_refusals++;
+    end
+    if (entry.crafted && m == watch_module && watch_release >= $realtime - 0.5 * module_clock_ns(m)
+        && watch_release < $realtime + 0.5 * module_clock_ns(m)) begin
+      first_cycle_accesses++;
+    end
+    if (entry.sequenced && !entry.crafted && first_after_train[m]) begin
+      first_after_train[m] = 1'b0;
+      if (ack_after_train && sender_active && is_current(entry.id) && awaiting_expected[item] == ANSWER_EITHER
+          && entry.id - epoch_base - (released_index_at($realtime - 40.0 * tick) + 1) < WINDOW - 8) begin
+        awaiting_expected[item] = ANSWER_ACK;
+        first_acks_checked++;
+      end
     end
     if (entry.sequenced) begin
       recent_complete[recent_next] = $realtime;
@@ -1309,21 +1359,49 @@ module wce_top_tb;
 
   for (genvar m = 0; m < 4; m++) begin : traffic_module
     initial begin : full_clock
+      int high_ps;
+      real origin;
+      real half;
+      longint edges;
       wait (settings_done);
       #(real'(module_start_ps[m]) / 1000.0);
+      high_ps = (full_high_ps > 0) ? full_high_ps : module_period_ps[m] / 2;
+      if (module_ppm[m] != 0) begin
+        origin = $realtime;
+        edges = 0;
+        half = offset_half_ns(module_period_ps[m], module_ppm[m]);
+        forever begin
+          phy_full_clk[m] = (edges % 2 == 0);
+          edges++;
+          #(origin + real'(edges) * half - $realtime);
+        end
+      end
       forever begin
         phy_full_clk[m] = 1'b1;
-        #(real'(module_period_ps[m] / 2) / 1000.0);
+        #(real'(high_ps) / 1000.0);
         phy_full_clk[m] = 1'b0;
-        #(real'(module_period_ps[m] - module_period_ps[m] / 2) / 1000.0);
+        #(real'(module_period_ps[m] - high_ps) / 1000.0);
       end
     end
 
     // The half-rate clock is offset by a quarter period, so none of its edges meets a falling
     // edge of the full-rate clock, on which the sideband is sampled.
     initial begin : half_clock
+      real origin;
+      real half;
+      longint edges;
       wait (settings_done);
       #(real'(module_start_ps[m] + module_period_ps[m] / 4) / 1000.0);
+      if (module_ppm[m] != 0) begin
+        origin = $realtime;
+        edges = 0;
+        half = offset_half_ns(2 * module_period_ps[m], module_ppm[m]);
+        forever begin
+          phy_half_clk[m] = (edges % 2 == 0);
+          edges++;
+          #(origin + real'(edges) * half - $realtime);
+        end
+      end
       forever begin
         phy_half_clk[m] = 1'b1;
         #(real'(module_period_ps[m]) / 1000.0);
@@ -1653,6 +1731,9 @@ module wce_top_tb;
   int beats_received = 0;
   real credits_out_zero_since = -1.0;
   int posedges_since_release = 0;
+  real credit_in_reset_until = 0.0;   // credits offered while core_rst_n is low, which must be ignored
+  real status_zero_from = 0.0;
+  real status_zero_until = 0.0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -1689,6 +1770,8 @@ module wce_top_tb;
     credit = 1'b0;
     if (random_inputs) begin
       credit = 1'($urandom);
+    end else if (!core_rst_n && $realtime < credit_in_reset_until) begin
+      credit = 1'b1;
     end else if (core_rst_n && posedges_since_release >= 2) begin
       case (credit_mode)
         CREDIT_FREE: credit = credits_granted - beats_received < credit_cap && chance(credit_chance);
@@ -1698,8 +1781,12 @@ module wce_top_tb;
       endcase
     end
     db_credit = credit;
-    if (credit && !random_inputs) begin
+    if (credit && !random_inputs && core_rst_n) begin
       credits_granted++;
+    end
+    if (checks_on && $realtime >= status_zero_from && $realtime < status_zero_until && status != 64'd0) begin
+      fail($sformatf("status is %h %0.1f ns after core_rst_n fell, where the cleared word 0 is required", status,
+                     $realtime - core_reset_fall));
     end
     if (credits_granted != beats_received) begin
       credits_out_zero_since = -1.0;
@@ -1761,8 +1848,8 @@ module wce_top_tb;
       end
       first_written[i % RING] = latest;
     end
-    low = 0;
-    high = 0;
+    low = extra_duplicates;
+    high = extra_duplicates;
     for (int k = 0; k < later_acks; k++) begin
       if (!later_released[k]) begin
         high++;
@@ -2012,7 +2099,7 @@ module wce_top_tb;
       #(24.0);
     end
     resend_on_train[m] = 1'b1;
-    phy_quiet[m] = rand_range(9, 12);
+    phy_quiet[m] = quiet_least ? 9 : rand_range(9, 12);
   endtask
 
   task automatic all_resets(input real length, input bit start_checks);
@@ -2846,6 +2933,250 @@ module wce_top_tb;
     check_status("test_mode", 1'b1, 1'b1);
   endtask
 
+  // Word clocks a few ppm slower than core_clk, under full load. The flit slots of the four modules
+  // slide past each other, so the merge meets every alignment of their heads, and any loss of read
+  // cycles shows as refusals that grow from window to window.
+  task automatic run_ppm();
+    int start_cycle;
+    int start_flits;
+    int start_refusals [4];
+    int start_replays;
+    int start_again;
+    int cycles;
+    int flits;
+    int refusals [4];
+    int window_refusals;
+    int total_refusals;
+    int first_half;
+    int last_half;
+    int lowest;
+    int figure;
+    set_traffic(3, 3, 0, 0, 16, 64, 8, 0);
+    credit_cap = 64;
+    bring_up(1'b0);
+    traffic_enable = 1'b1;
+    wait_cycles(1000);
+    total_refusals = 0;
+    first_half = 0;
+    last_half = 0;
+    lowest = 1000;
+    for (int w = 0; w < ppm_windows; w++) begin
+      start_cycle = core_cycle;
+      start_flits = flits_done;
+      for (int m = 0; m < 4; m++) begin
+        start_refusals[m] = refusal_words[m];
+      end
+      start_replays = replay_words.sum();
+      start_again = copies_again;
+      wait_cycles(PPM_WINDOW);
+      cycles = core_cycle - start_cycle;
+      flits = flits_done - start_flits;
+      window_refusals = 0;
+      for (int m = 0; m < 4; m++) begin
+        refusals[m] = refusal_words[m] - start_refusals[m];
+        window_refusals += refusals[m];
+      end
+      figure = flits * 1000 / cycles;
+      if (figure < lowest) begin
+        lowest = figure;
+      end
+      total_refusals += window_refusals;
+      if (w < ppm_windows / 2) begin
+        first_half += window_refusals;
+      end else begin
+        last_half += window_refusals;
+      end
+      $display("PPM window %0d: core cycles %0d to %0d, %0d flits per 1000 cycles, %0d refusals (modules %0d %0d %0d %0d), %0d replay requests, %0d copies sent again",
+               w, start_cycle, core_cycle, figure, window_refusals, refusals[0], refusals[1], refusals[2], refusals[3],
+               replay_words.sum() - start_replays, copies_again - start_again);
+    end
+    $display("FIGURE ppm_refusals %0d", total_refusals);
+    $display("FIGURE ppm_refusals_first_half %0d", first_half);
+    $display("FIGURE ppm_refusals_last_half %0d", last_half);
+    $display("FIGURE ppm_lowest_flits_per_kcycle %0d", lowest);
+    if (total_refusals > 0) begin
+      fail($sformatf("ppm: %0d flits refused under full load with no word clock faster than core_clk (%0d in the first half of the windows, %0d in the second)",
+                     total_refusals, first_half, last_half));
+    end
+    if (lowest < 990) begin
+      fail($sformatf("ppm: a window delivered %0d flits per 1000 core cycles, at least 990 are required", lowest));
+    end
+    drain("ppm");
+    check_status("ppm", 1'b1, 1'b1);
+  endtask
+
+  // Two heads of one sequence number in one cycle, with the module read last set beforehand. The
+  // copy that round-robin must not take carries other data, so the beat shows which one was read.
+  task automatic run_tie();
+    int id;
+    int place;
+    int winner;
+    int loser;
+    int ties;
+    logic [447:0] body;
+    set_traffic(1, 3, 0, 0, 1, 1, 8, 0);
+    credit_cap = 32;
+    bring_up(1'b0);
+    ties = 0;
+    for (int last = 0; last < 4; last++) begin
+      for (int a = 0; a < 3; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          // one flit read alone from the module given, then idle cycles
+          drain("tie");
+          id = generate_flit();
+          flit_force_module[ring_slot(id)] = last;
+          drain("tie");
+          wait_cycles(rand_range(0, 30));
+
+          winner = -1;
+          for (int step = 1; step <= 4 && winner < 0; step++) begin
+            if ((last + step) % 4 == a || (last + step) % 4 == b) begin
+              winner = (last + step) % 4;
+            end
+          end
+          loser = (winner == a) ? b : a;
+
+          // both copies leave their modules in the same slot
+          id = generate_flit();
+          place = ring_slot(id);
+          flit_hold[place] = 1'b1;
+          body = flit_body[place];
+          body[447:64] = ~body[447:64];
+          while (phy_cycle[0] % 4 != 2) begin
+            @(negedge phy_full_clk[0]);
+          end
+          #(0.3);
+          push_forced(winner, stored_entry(id));
+          push_forced(loser, crafted_copy(body, ANSWER_EITHER));
+          extra_duplicates++;
+          ties++;
+          drain("tie");
+          flit_hold[place] = 1'b0;
+        end
+      end
+    end
+    $display("INFO tie: %0d ties of two heads after a read of each module", ties);
+    check_status("tie", 1'b0, 1'b1);
+  endtask
+
+  // One reset alone at its minimum length in mid-traffic, eight times, each followed by the first
+  // access that the interface allows: for a module reset, rx_valid in the ninth module clock after
+  // it ends; for the core reset, a flit at the pins in the first module clock after it ends, which
+  // must be refused, and a credit in the third core cycle, which must count. The PHY drives words
+  // with rx_valid high during a module reset, and the queue manager credits during the core reset,
+  // both of which must be ignored.
+  task automatic module_reset_alone(input int m, input int k);
+    real start;
+    wait_ack(m);
+    wait_until(last_ack_time[m] + (real'(k) + real'((k * 29 + m * 13) % 100) / 100.0) * full_ns(m));
+    start = $realtime;
+    fork
+      module_reset(m, 24.0);
+      begin
+        #(4.0 * full_ns(m));
+        reset_noise[m] = 1'b1;
+        #(24.0 - 5.5 * full_ns(m));
+        reset_noise[m] = 1'b0;
+      end
+    join
+    wait_trained(m);
+  endtask
+
+  task automatic core_reset_alone(input int k);
+    int mm;
+    int p;
+    int first_done;
+    int done;
+    real period;
+    real release_at;
+    real last_negedge;
+    mm = k % 4;
+    period = full_ns(mm);
+    @(negedge phy_full_clk[mm]);
+    last_negedge = $realtime;
+    #(0.1);
+
+    // the negedge at which phy_cycle is D drives the last word of a flit that the next posedge samples
+    p = phy_cycle[mm];
+    first_done = phy_base[mm] + lane_skew_max[mm] + 4;
+    done = p + 30;
+    done = done + ((first_done - done) % 4 + 4) % 4;
+    release_at = last_negedge + real'(done - p + 1) * period + (0.05 + 0.05 * real'(k)) * period;
+    wait_until(release_at - 24.0);
+    release_at = $realtime + 24.0;
+    watch_module = mm;
+    watch_release = release_at;
+    crafted_from[mm] = release_at - 12.0;
+    crafted_until[mm] = release_at + 2.0;
+    credit_in_reset_until = release_at - 1.0;
+    status_zero_from = $realtime + 2.5 * core_ns();
+    status_zero_until = release_at + 60.0;
+    core_rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    core_resets++;
+    #(24.0);
+    core_rst_n = 1'b1;
+    core_reset_rise = $realtime;
+    note_core_release();
+    wait_sender("core reset alone");
+  endtask
+
+  task automatic run_reset_alone();
+    string reset_name;
+    int target;
+    if (!$value$plusargs("reset=%s", reset_name)) begin
+      reset_name = "core_rst_n";
+    end
+    target = -2;
+    if (reset_name == "core_rst_n") begin
+      target = -1;
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (reset_name == $sformatf("m%0d_phy_rst_n", m)) begin
+        target = m;
+      end
+    end
+    if (target < -1) begin
+      fail($sformatf("reset_alone: no reset named %s", reset_name));
+      finish_run();
+    end
+    set_traffic(1, 3, 20, 0, 4, 30, 8, 10);
+    credit_cap = 32;
+    bring_up(1'b0);
+    quiet_least = 1'b1;
+    ack_after_train = 1'b1;
+    traffic_enable = 1'b1;
+    #(200.0);
+    for (int k = 0; k < 8; k++) begin
+      if (target < 0) begin
+        core_reset_alone(k);
+      end else begin
+        module_reset_alone(target, k);
+      end
+      #(real'(rand_range(120, 200)));
+    end
+    drain("reset alone");
+    read_baseline(1'b0);
+    traffic_enable = 1'b1;
+    #(200.0);
+    drain("after the resets");
+    if (target < 0) begin
+      $display("INFO reset_alone %s: 8 resets of 24 ns, %0d with a flit at the pins in the first module clock after it",
+               reset_name, first_cycle_accesses);
+    end else begin
+      $display("INFO reset_alone %s: 8 resets of 24 ns, %0d with the first flit after training checked for an ack",
+               reset_name, first_acks_checked);
+    end
+    if (target < 0 && first_cycle_accesses < 8) begin
+      fail($sformatf("reset_alone: %0d of 8 core resets had a flit at the pins in the first module clock after them",
+                     first_cycle_accesses));
+    end
+    if (target >= 0 && first_acks_checked < 4) begin
+      fail($sformatf("reset_alone: only %0d first flits after a module reset could be checked for an ack", first_acks_checked));
+    end
+    check_status("reset_alone", 1'b1, 1'b1);
+  endtask
+
   // RUN SELECTION
   task automatic configure_run();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2896,6 +3227,26 @@ module wce_top_tb;
           module_start_ps[m] = 5000;
         end
       end
+      "ppm": begin
+        // Within the link's tolerance and none faster than core_clk
+        if (!$value$plusargs("windows=%d", ppm_windows)) begin
+          ppm_windows = 20;
+        end
+        run_limit_ns = real'((ppm_windows + 3) * PPM_WINDOW) * tick + 20000.0;
+        module_ppm = '{0, -50, -100, -200};
+        for (int m = 0; m < 4; m++) begin
+          module_period_ps[m] = 1000;
+        end
+      end
+      "tie": begin
+        // Every module clock in one phase, so flits sent in one slot reach the merge in one cycle
+        same_base = 1'b1;
+        for (int m = 0; m < 4; m++) begin
+          module_period_ps[m] = 1000;
+          module_start_ps[m] = 110;
+          skew_limit[m] = 7;
+        end
+      end
       "reorder": begin
         same_base = 1'b1;
         for (int m = 0; m < 4; m++) begin
@@ -2907,8 +3258,12 @@ module wce_top_tb;
       default: begin
       end
     endcase
-    $display("INFO run %s, seed %0d, core_clk %0d ps, module clocks %0d %0d %0d %0d ps", test_name, seed, core_period_ps,
-             module_period_ps[0], module_period_ps[1], module_period_ps[2], module_period_ps[3]);
+    if ($value$plusargs("full_high_ps=%d", full_high_ps)) begin
+      $display("INFO phy_full_clk high for %0d ps in every period", full_high_ps);
+    end
+    $display("INFO run %s, seed %0d, core_clk %0d ps, module clocks %0d %0d %0d %0d ps, offsets %0d %0d %0d %0d ppm", test_name,
+             seed, core_period_ps, module_period_ps[0], module_period_ps[1], module_period_ps[2], module_period_ps[3],
+             module_ppm[0], module_ppm[1], module_ppm[2], module_ppm[3]);
     if (crc32_60(count_bytes()) != CRC_OF_COUNT60) begin
       fail($sformatf("bench CRC-32 gives %h for bytes 0 to 59, zlib gives %h", crc32_60(count_bytes()), CRC_OF_COUNT60));
     end
@@ -2968,6 +3323,9 @@ module wce_top_tb;
       "reorder": run_reorder();
       "duplicates": run_duplicates();
       "test_mode": run_test_mode();
+      "ppm": run_ppm();
+      "tie": run_tie();
+      "reset_alone": run_reset_alone();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
