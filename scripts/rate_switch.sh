@@ -2,7 +2,7 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: scripts/rate_switch.sh [-n PARTITION_NETLIST] [-c CLOCK_NET] [-e ENABLE_NET] [-s SEED] [-p PATCH]" >&2
+  echo "usage: scripts/rate_switch.sh [-n PARTITION_NETLIST] [-c CLOCK_NET] [-e ENABLE_NET] [-s SEED] [-p PATCH] [-a PLUSARGS]" >&2
   exit 2
 }
 
@@ -11,13 +11,15 @@ clock_net=module_clock
 enable_net=half_enabled
 seed=8
 patch_file=""
-while getopts "n:c:e:s:p:" option; do
+plusargs=""
+while getopts "n:c:e:s:p:a:" option; do
   case $option in
     n) netlist=$OPTARG ;;
     c) clock_net=$OPTARG ;;
     e) enable_net=$OPTARG ;;
     s) seed=$OPTARG ;;
     p) patch_file=$OPTARG ;;
+    a) plusargs=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -78,20 +80,28 @@ verilator --binary --timing --timescale 1ns/1ps -j 3 --top-module wce_top_tb \
   || { grep -m 10 '%Error' "$work/build.log"; fail "verilator could not build the bench, see $work/build.log"; }
 
 # RUN
-"$work/obj/bench" +test=rate +seed="$seed" +period_ns=1.0 > "$work/run.log" 2>&1
+# Extra plusargs give a bad input to the same build, for example a word clock
+# with a short high phase (+full_high_ps=450).
+log=$work/run${plusargs:+_args}.log
+[[ -n $plusargs ]] && echo "rate_switch: run with $plusargs"
+# shellcheck disable=SC2086
+"$work/obj/bench" +test=rate +seed="$seed" $plusargs +period_ns=1.0 > "$log" 2>&1
 status=$?
-grep -E '^(INFO rate|BENCH|ERROR)' "$work/run.log" | head -n 20
-[[ $status -eq 0 ]] || fail "the bench exited with $status, see $work/run.log"
+grep -E '^(INFO rate|INFO phy_full|BENCH|ERROR)' "$log" | head -n 20
+[[ $status -eq 0 ]] || fail "the bench exited with $status, see $log"
 
 # PULSES
-# The limit is half the fast period as the module's own phy_full_clk shows
-# it (its shorter phase), because the bench runs each module clock a few
-# picoseconds off 1.0 GHz.
+# The limit is the specification's: no pulse at the switch output under half
+# the period of the faster word clock at the mux. The periods are those the
+# bench simulated at the partition pins (it runs each module a few
+# picoseconds off 1.0 GHz), and half of an odd period is rounded down to the
+# simulator's 1 ps step, because such a clock has one phase 1 ps shorter.
 shortest=""
+lowest_margin=""
 failed=0
 modules=0
-while read -r _ _ instance _ high _ low _ fast _ pulses _ to_half _ to_full; do
-  for value in "$high" "$low" "$fast" "$pulses" "$to_half" "$to_full"; do
+while read -r _ _ instance _ full_min full_max _ half_min half_max _ high _ low _ pulses _ to_half _ to_full; do
+  for value in "$full_min" "$full_max" "$half_min" "$half_max" "$high" "$low" "$pulses" "$to_half" "$to_full"; do
     [[ $value =~ ^[0-9]+$ ]] || fail "unparsed monitor line for $instance"
   done
   modules=$((modules + 1))
@@ -99,27 +109,31 @@ while read -r _ _ instance _ high _ low _ fast _ pulses _ to_half _ to_full; do
   module=${module##*.}
   pulse=$(( high < low ? high : low ))
   [[ -z $shortest || $pulse -lt $shortest ]] && shortest=$pulse
-  limit=$(( fast < 500 ? fast : 500 ))
-  figure="shortest high $high ps, low $low ps over $pulses pulses, $to_half switches to half and $to_full back"
-  if [[ $pulse -lt $limit || $to_half -lt 1 || $to_full -lt 1 ]]; then
-    echo "FAIL rate_switch $module: $figure against at least $limit ps, switched both ways"
+  faster=$(( full_min < half_min ? full_min : half_min ))
+  bound=$(( faster / 2 ))
+  margin=$(( pulse - bound ))
+  [[ -z $lowest_margin || $margin -lt $lowest_margin ]] && lowest_margin=$margin
+  figure="phy_full $full_min to $full_max ps, phy_half $half_min to $half_max ps simulated; shortest pulse $pulse ps (high $high, low $low) over $pulses pulses against a bound of $bound ps (half of $faster ps); $to_half switches to half and $to_full back"
+  if [[ $pulse -lt $bound || $to_half -lt 1 || $to_full -lt 1 ]]; then
+    echo "FAIL rate_switch $module: $figure"
     failed=$((failed + 1))
   else
-    echo "PASS rate_switch $module: $figure against at least $limit ps, switched both ways"
+    echo "PASS rate_switch $module: $figure"
   fi
-done < <(grep '^RATE_SWITCH pulses ' "$work/run.log")
+done < <(grep '^RATE_SWITCH pulses ' "$log")
 [[ $modules -eq 4 ]] || fail "$modules switch monitors reported, 4 expected"
 
 # FLITS
 # Every flit that the sender numbered must be released exactly once. The
 # testbench checks the beats themselves, and counts the flits whose data it
 # checked at the doorbell port (writes with chunks).
-read -r _ _ _ sent _ checked _ errors < <(grep '^RATE_SWITCH bench ' "$work/run.log")
-read -r _ _ released _ duplicates < <(grep '^RATE_SWITCH releases ' "$work/run.log")
+read -r _ _ _ sent _ checked _ errors < <(grep '^RATE_SWITCH bench ' "$log")
+read -r _ _ released _ duplicates < <(grep '^RATE_SWITCH releases ' "$log")
 for value in "${sent:-}" "${checked:-}" "${errors:-}" "${released:-}" "${duplicates:-}"; do
-  [[ $value =~ ^[0-9]+$ ]] || fail "no flit counts in $work/run.log"
+  [[ $value =~ ^[0-9]+$ ]] || fail "no flit counts in $log"
 done
 echo "FIGURE shortest_pulse_ps $shortest"
+echo "FIGURE pulse_margin_ps $lowest_margin"
 echo "FIGURE flits_sent $sent"
 echo "FIGURE flits_released $released"
 echo "FIGURE flits_lost $((sent - released))"
@@ -132,8 +146,8 @@ if [[ $released -ne $sent || $errors -ne 0 ]]; then
 else
   echo "PASS rate_switch flits: $figure against every flit released once"
 fi
-if ! grep -q '^BENCH PASS' "$work/run.log"; then
-  echo "FAIL rate_switch bench: the rate run failed, see $work/run.log against BENCH PASS"
+if ! grep -q '^BENCH PASS' "$log"; then
+  echo "FAIL rate_switch bench: the rate run failed, see $log against BENCH PASS"
   failed=$((failed + 1))
 fi
 [[ $failed -eq 0 ]]

@@ -17,11 +17,13 @@ four-state:
 	scripts/four_state.sh
 
 # RATE SWITCH UNDER TRAFFIC
-# RATE_SWITCH_NETLIST puts a partition netlist in place of its RTL.
+# RATE_SWITCH_NETLIST puts a partition netlist in place of its RTL, and
+# RATE_SWITCH_ARGS adds plusargs to the run (+full_high_ps=450 is a bad input).
 RATE_SWITCH_NETLIST ?=
+RATE_SWITCH_ARGS ?=
 
 rate-switch:
-	scripts/rate_switch.sh $(if $(RATE_SWITCH_NETLIST),-n $(RATE_SWITCH_NETLIST))
+	scripts/rate_switch.sh $(if $(RATE_SWITCH_NETLIST),-n $(RATE_SWITCH_NETLIST)) $(if $(RATE_SWITCH_ARGS),-a "$(RATE_SWITCH_ARGS)")
 
 # SCAN SHIFT THROUGH THE PARTITION CHAINS
 scan-shift-link: link-place

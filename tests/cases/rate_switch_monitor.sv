@@ -3,18 +3,22 @@
 // PULSES AT ONE SWITCH OUTPUT
 module rate_switch_pulses (
   input logic clock_out,     // module clock after the switch and the test mux
-  input logic fast_clock,    // phy_full_clk at the partition pin
+  input logic full_clock,    // phy_full_clk at the partition pin
+  input logic half_clock,    // phy_half_clk at the partition pin
   input logic half_enabled
 );
 
   logic out_value = 1'bx;
-  logic fast_value = 1'bx;
-  logic half_value = 1'bx;
   real out_edge_ns = -1.0;
-  real fast_edge_ns = -1.0;
   real shortest_high_ps = 1.0e9;
   real shortest_low_ps = 1.0e9;
-  real fast_shortest_ps = 1.0e9;
+  real full_rise_ns = -1.0;
+  real half_rise_ns = -1.0;
+  real full_shortest_ps = 1.0e9;
+  real full_longest_ps = 0.0;
+  real half_shortest_ps = 1.0e9;
+  real half_longest_ps = 0.0;
+  logic half_value = 1'bx;
   int out_pulses = 0;
   int to_half = 0;
   int to_full = 0;
@@ -40,16 +44,33 @@ module rate_switch_pulses (
     end
   end
 
-  always @(fast_clock) begin
-    if ((fast_clock === 1'b0 || fast_clock === 1'b1) && fast_clock !== fast_value) begin
-      if (fast_edge_ns >= 0.0 && ($realtime - fast_edge_ns) * 1000.0 < fast_shortest_ps) begin
-        fast_shortest_ps = ($realtime - fast_edge_ns) * 1000.0;
+  // SIMULATED PERIODS AT THE PINS
+  always @(posedge full_clock) begin
+    real period_ps;
+    if (full_rise_ns >= 0.0) begin
+      period_ps = ($realtime - full_rise_ns) * 1000.0;
+      if (period_ps < full_shortest_ps) begin
+        full_shortest_ps = period_ps;
       end
-      if (fast_value === 1'b0 || fast_value === 1'b1) begin
-        fast_edge_ns = $realtime;
+      if (period_ps > full_longest_ps) begin
+        full_longest_ps = period_ps;
       end
-      fast_value = fast_clock;
     end
+    full_rise_ns = $realtime;
+  end
+
+  always @(posedge half_clock) begin
+    real period_ps;
+    if (half_rise_ns >= 0.0) begin
+      period_ps = ($realtime - half_rise_ns) * 1000.0;
+      if (period_ps < half_shortest_ps) begin
+        half_shortest_ps = period_ps;
+      end
+      if (period_ps > half_longest_ps) begin
+        half_longest_ps = period_ps;
+      end
+    end
+    half_rise_ns = $realtime;
   end
 
   always @(half_enabled) begin
@@ -63,8 +84,9 @@ module rate_switch_pulses (
   end
 
   final begin
-    $display("RATE_SWITCH pulses %m high_ps %0d low_ps %0d fast_ps %0d pulses %0d to_half %0d to_full %0d",
-             int'(shortest_high_ps), int'(shortest_low_ps), int'(fast_shortest_ps), out_pulses, to_half, to_full);
+    $display("RATE_SWITCH pulses %m full_ps %0d %0d half_ps %0d %0d high_ps %0d low_ps %0d pulses %0d to_half %0d to_full %0d",
+             int'(full_shortest_ps), int'(full_longest_ps), int'(half_shortest_ps), int'(half_longest_ps),
+             int'(shortest_high_ps), int'(shortest_low_ps), out_pulses, to_half, to_full);
   end
 
 endmodule
@@ -107,7 +129,8 @@ endmodule
 
 bind wce_link rate_switch_pulses u_rate_switch_pulses (
   .clock_out    (`RATE_SWITCH_CLOCK),
-  .fast_clock   (phy_full_clk),
+  .full_clock   (phy_full_clk),
+  .half_clock   (phy_half_clk),
   .half_enabled (`RATE_SWITCH_HALF)
 );
 
