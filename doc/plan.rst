@@ -319,8 +319,9 @@ Clock structure
   asynchronous ``rate_half`` from link training. Each leg has a two-flop
   enable synchronizer on the falling edge of its own clock, so each enable
   changes only while its clock is low and one leg stops before the other
-  starts. The shortest pulse at the output is a full high phase of the
-  running leg, at least 0.5 ns.
+  starts. The shortest pulse at the output is a full phase of the running
+  leg, never under half the period of the faster word clock at the switch
+  (0.5 ns at 1.0 GHz).
 - During ``phy_rst_n`` low the switch selects the full leg, so the reset
   synchronizers behind it keep seeing edges.
 - A test mux ``wce_clock_mux`` follows the switch (``u_module_clock_mux``) and
@@ -1021,6 +1022,133 @@ and events, and has its own self-test.
    * - ``test_mode``
      - traffic with every clock root on ``scan_clk``, and module resets in
        test mode
+   * - ``tie``
+     - two heads of one sequence number ready in one cycle, after a read of
+       each module and idle cycles, for every pair of modules; the copy that
+       round-robin must pass over carries other data, so the beat shows which
+       one was read
+   * - ``reset_alone``, once for each of ``core_rst_n`` and ``m0_phy_rst_n``
+       to ``m3_phy_rst_n`` (``+reset=NAME``)
+     - that reset alone, eight times at 24 ns in mid-traffic, started across
+       a flit and its crossing. The PHY drives words with ``rx_valid`` high
+       during a module reset, and the queue manager returns credits during
+       the core reset, which must both be ignored. After each reset comes the
+       first access the interface allows: ``rx_valid`` in the ninth module
+       clock, whose first flit must be acknowledged, or, for the core reset, a
+       flit at the pins in the first module clock (refused), status word 0
+       cleared until the restart and a credit in the third cycle, which must
+       count
+   * - ``ppm``
+     - the word clocks at 0, -50, -100 and -200 ppm against ``core_clk``
+       under full load for 200,000 core cycles, with refusals, replay
+       requests, resent copies and flits per 1,000 cycles in windows of
+       10,000 cycles. Any refusal fails it, because a module at full load is
+       not refused for a full FIFO (FIFO depth), nor is a window under 990
+       flits per 1,000 cycles
+
+The design file holds the twelve runs that a bench may have, so ``tie`` and
+the five ``reset_alone`` runs are an extra bench in the top's sign-off
+configuration, where coverage and mutants count them. ``make bench`` runs
+both lists, and ``make bench-netlist`` runs the ``reset_alone`` runs with a
+partition netlist in place of its RTL. The ``ppm`` run takes about 11 s a
+seed and runs outside CI by ``make bench-ppm``.
+
+Each new run was seen to fail on a bad input. ``tie`` fails with the
+round-robin pointer's low bit stuck at 1, and with the pointer loaded in
+cycles without a read (the two mutants below). The ``reset_alone`` runs fail
+on a copy of the RTL whose check takes flits while ``core_ready`` is low
+(core reset: an ack where the table gives a refusal) and whose ``rfd`` is
+not cleared by the PHY reset (module resets: a sideband word other than idle
+with ``rfd`` low). ``ppm`` fails on the RTL as it stands, below.
+
+Testbench misses
+~~~~~~~~~~~~~~~~
+
+``ppm`` fails at seed 16 (``make bench-ppm``). Module 0, whose word clock
+runs at the core's own rate, is refused one flit for a full FIFO every
+80,000 core cycles, in windows 1, 9 and 17 of the 20 (3 refusals, the lowest
+window 998 flits per 1,000 cycles). The count grows with time at that
+steady rate, and a run of 40 windows gave five, in windows 1, 9, 17, 25 and
+33. Seeds 13 to 15 and 17 to 20 put module 0 at other phases of
+``core_clk`` and see no refusal, and no other module is refused at any of
+them.
+
+The cause is the merge's read rate, as a trace of the merge control before
+the first refusal at seed 16 shows. As a slower module's phase slides over
+a ``core_clk`` edge, its flit reaches the merge one cycle later than in the
+round before and meets the next module's head in the same cycle. The older
+head is read and the other waits a cycle, and that wait passes down the
+round to module 0. A FIFO is read at most every fourth cycle (FIFO depth),
+which is module 0's arrival rate, so module 0 never makes the cycle up and
+each slip adds one. Once the delays use up the margin of the FIFO depth
+estimate, the write side sees the FIFO full and refuses a flit, which clears
+the backlog, and the count starts again. By the same reasoning a word clock
+even slightly faster than ``core_clk`` would be refused at a steady rate
+that no FIFO depth removes. That case was not run.
+
+The fix is in the RTL, which is frozen, so it is not made here:
+
+- the partition's read side shows the entry behind the head as well, its
+  valid bit and sequence number from registers (13 more north pins)
+- the merge control may choose a FIFO read in cycle T again for a read in
+  T+2, from that entry
+
+Each FIFO can then be read every other cycle, twice its arrival rate, and a
+FIFO that lost a cycle catches up. A fifth FIFO entry would only space the
+refusals further apart.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off mutants (run ``route_15``) left four survivors in the
+draw over all modules and two in the control draw. ``tie`` kills the two in
+the merge's round-robin pointer. The other four cannot change an output of
+the top under the interface's rules, for the reasons in the table. Each of
+the six was applied by hand to a copy of the RTL: ``tie`` failed on the two,
+and every run of the bench passed on the other four. With the extra bench
+the mutants check catches 27 of 30 over all modules and 19 of 20 in control,
+and by the design's own bench alone, which is what binds at a release, 26
+and 18 as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no output changes
+   * - 7, all modules
+     - bit 2 of ``distance`` inverted in ``in_window`` of ``u_link3.u_check``
+     - ``distance < 256`` depends on bits 11 to 8 only, because 256 is a
+       multiple of 8, so the compare gives the same result for all 4,096
+       values
+   * - 17, all modules
+     - ``u_link2.u_status.u_refusals_sync.q`` loses its reset
+     - the partition's core reset is low for at least two ``core_clk`` edges
+       (its synchronizer releases after two, and in test mode 24 ns cover two
+       ``scan_clk`` edges). The first stage clears at the first edge and
+       ``q`` takes that 0 at the second, while the ``refusals`` output
+       register is held in reset through both, so no pin of the partition
+       changes
+   * - 18, all modules
+     - the clock of the entry 1 gate in ``u_link0``'s FIFO storage inverted
+     - the entry is written at the falling edge inside its write cycle instead
+       of the rising edge that ends it. Its data and the gate's enable come
+       from registers of the same clock and hold through the whole cycle, and
+       the read side takes the entry only after the write pointer, which
+       moves at a later rising edge, has crossed. The word stored and the
+       time it can be read stay the same. Only the timing path is halved,
+       which static timing judges
+   * - 90, control
+     - ``u_link3.u_check.sequenced`` inverted, its hold path included
+     - the decision reads ``sequenced`` only while ``crc_done`` is high, two
+       cycles after the ``flit_complete`` that loaded it, and no flit
+       completes in the cycle between. The inverted register has toggled
+       once by then and gives the true value
+   * - 20, all modules, and 101, control
+     - ``u_merge_control.tie_first[0]`` stuck at 1, and ``tie_first`` loaded
+       in cycles without a read
+     - caught by ``tie``, whose beat then carries the data of the copy that
+       round-robin passes over
 
 Project scripts
 ~~~~~~~~~~~~~~~
@@ -1037,7 +1165,8 @@ both levels. The project's own scripts cover the rest:
 - utilization script, with the SLVT share and channel widths (finding 9)
 - global route congestion map of the placed top (finding 10)
 - the shortest pulse at each module clock mux output in the rate change run,
-  at least 0.5 ns, with the flit counts
+  against half the period of the faster word clock as the run simulated it,
+  with the flit counts
 
 The findings of the design review and of the second review, with the run
 that covers each, are listed in "Magnesite-WCE design review".
