@@ -3,7 +3,8 @@ Magnesite-WCE design review
 
 The design review of the plan found eleven faults, each shown with a
 failing case (findings 1 to 11), and a second review of the plan found five
-more (S1 to S5). The plan and "Magnesite-WCE interface" were changed as
+more (S1 to S5). A review of the top's second floorplan, at the outline that
+53% gives, found five (F1 to F5). The plan and "Magnesite-WCE interface" were changed as
 shown, and no requirement was eased. Each row names the testbench run
 (``+test=NAME``), protocol model or project script that covers it.
 
@@ -182,3 +183,54 @@ shown, and no requirement was eased. Each row names the testbench run
      - A credit is reserved for each released flit and given back when the
        flit opens no beat, so one credit is enough (plan, Credits).
      - ``model/release_pipeline.m``, ``+test=credit`` with exactly one credit granted
+   * - F1
+     - The cut table counted M2 at 27.8 tracks/um and M6 without its straps.
+       The platform's tracks give M2 seven tracks a row, one of them on the
+       rail, and the global router's resource report for ``route_15`` shows
+       M2 no richer than M4. Two M6 straps every 5.4 um take about 10% more.
+       A joint between pairs then offers about 930 usable tracks, not 1,051.
+     - high
+     - The capacities are counted from the rails, the straps and the
+       router's resource report (plan, Routing cuts).
+     - global-route trials ``b1`` to ``b4`` (plan, Outline at 53%), which
+       confirmed the shortfall: the outline stays open
+   * - F2
+     - With the merge registers fenced beside the row ends and no strip, the
+       cut through the outer register file of pair 0 (x = 84.4 um) carries
+       the unmerged bus of ``u_link1`` westward, the merged bus eastward, the
+       release data of slices 1, 3 and 5 and the control, about 1,180 to
+       1,280 wires against about 930 tracks. ``route_15`` carried 377 of
+       them in its strip, only 29 of them the coalescer's.
+     - high
+     - The merge registers were moved into the merge channel, first over the
+       ``flit_data`` pins of ``u_link1`` and ``u_link2`` and then in six
+       fences placed by a count of crossings (plan, Outline at 53%).
+     - trials ``b1`` to ``b4``: the busiest joint fell from 1,079 to 968
+       nets, and the global route kept 2,578 to 35,981 overflows, so the
+       outline stays open
+   * - F3
+     - One half of the coalescer's data path measured 413 um2 in
+       ``route_15``, 637 flops and 1,734 cells in their input cones, which
+       fills 77% of a fence 16.2 um wide before the tree and repair.
+     - medium
+     - The coalescer fences are 21.6 um wide (58%).
+     - the fence report of the global placement stage in trials ``b1`` to
+       ``b4``
+   * - F4
+     - The utilization margin was read the wrong way round. Against the
+       floor of 53.0% the numerator may shrink by about 170 um2, and
+       repeaters only raise it. ``route_15`` held 232 um2 of hold and repair
+       buffers that a better placement may not need.
+     - low
+     - The plan states the floor of 20,032 um2 with the measured parts.
+     - plan, Outline at 53%
+   * - F5
+     - The pin stage kept only M5 straps that reach the die's north edge.
+       They end 0.5 um short of it, so no strap was excluded, and a pin's
+       wire could run over a strap's via stack.
+     - low
+     - Every M5 strap excludes its tracks, whatever its length, in the
+       trials' pin stage. The pin stage of the built top, which keeps the
+       stack of ``route_15``, still has the older filter.
+     - open for the built top, whose north pins routed without violation in
+       ``route_15``

@@ -540,10 +540,10 @@ planned size instead. Nothing is padded or cut.
 The partition has fewer cells than planned because its deskew and FIFO
 storage map to plain flops with little logic around them. The top has more,
 because the 448-bit bank, forward and bypass muxes and the coalescer's
-placement muxes take more gates than the estimate allowed. The locked
-planned sizes of the sign-off configurations (40,000 and 36,000) are twice
-the specification's estimates, and we note the difference without changing
-them.
+placement muxes take more gates than the estimate allowed. The ``cells``
+figures of the sign-off limits (40,000 and 36,000) are not planned sizes but
+the ceilings from which the sign-off size check takes its bound on the
+synthesized netlist, and both levels lie well below them.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -635,7 +635,9 @@ channel and the strip. The stack gives about 48 to 49%. Inside its
 free area the top's logic is only about 20% dense, because its size is
 set by the partitions, the macro row and the routing between them. The 53%
 target stands, the figure is reported as measured, and a miss stays listed
-with its figure and cause (design review, finding 9).
+with its figure and cause (design review, finding 9). The outline that 53%
+gives was tried after the first full pass and could not be routed (see the
+section on the outline at 53% below), so the top keeps this stack.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -796,6 +798,106 @@ over the macros for 64 release bits, and the pair channel takes about 160
 wires up from the south channel. The cuts from pairs 1/2 to 4/5 are the
 tightest, and the first global route of the placed top must show all cuts
 without overflow.
+
+Outline at 53%
+~~~~~~~~~~~~~~
+
+At 53% of every level's cells and the register files, the core is about
+37,800 um2 and the die about 360.9 x 106.1 um (38,299 um2, against the goal
+of at most 39,000 um2). With the width fixed by the four partitions, the
+macro row then stands against the north core edge, and the strip goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer of the stack
+     - from y
+     - height
+   * - partitions
+     - 0
+     - 60.48 um
+   * - merge channel, two clear rows under the row included
+     - 60.48 um
+     - 11.472 um (12 um in the third trial)
+   * - macro row
+     - 71.952 um
+     - 33.6 um
+   * - core margin above the row
+     - 105.552 um
+     - 0.558 um
+
+The floor check needs at least 53.0%, or 20,032 um2 on this core. The
+numerator measured in ``route_15`` is 20,215 um2, which gives 53.45% less
+the strip's taps. The plan for this outline was:
+
+- The coalescer's data path is bit-sliced by half. Each half (the placement,
+  open-beat and output registers of the low or high 64 bits of every chunk,
+  and the muxes before them, 413 um2 in ``route_15``) stands in a fence
+  21.6 um wide beside its row end, next to the three slices that feed it,
+  and its 256 ``db_data`` pins lie on M5 over the flank.
+- The header, status, credit, ``core_clk`` and ``core_rst_n`` pins (132) lie
+  on M5 over the middle pair, which holds the header slice, and the
+  coalescer's control is placed freely.
+- Every register-to-register path stays short against the period at SS: the
+  longest release wire (slice 5 to the west fence) is about 130 um, or
+  155 ps of 970 ps, and a ``db_data`` register reaches its pin in about
+  125 ps of the 470 ps that the 500 ps output delay leaves (estimates).
+- The global placer counts the 14 pin-edge blockages (638 um2) as fixed
+  area inside every fence, so a fence smaller than that failed with
+  GPL-0301. The trials lifted them for global placement.
+
+Between two pairs only the merge channel (M2, M4 and M6) and M6 over the
+row carry east-west wires, because the register files block M1 to M4, the
+pairs abut and M7 is the top layer and vertical. Counted from the rails,
+the straps and the router's reserve, a joint offers about 930 usable tracks
+with an 11.5 um channel and about 1,000 with a 12 um channel and a 15%
+reserve. ``route_15`` had 1,167 nets crossing the joint of pairs 0 and 1 at
+placement, and its strip added about 590 tracks.
+
+Each trial was placed and globally routed with the flow's own scripts and
+settings, before the tree, with 30 passes to remove overflow. The same
+global route on the placed database of ``route_15`` ends without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - merge registers
+     - nets across the busiest joint at placement
+     - global route overflow
+   * - merge fences beside the row ends, as in ``route_15``
+     - 448 bits each, in the row's band
+     - 1,180 to 1,280 at the outer register file of pair 0 (worked case,
+       design review F2)
+     - not run
+   * - ``b1``
+     - fences 36 um wide in the channel over ``u_link1`` and ``u_link2``
+     - 1,079 (joint of pairs 5 and 6)
+     - 35,981 (M2 16,810, M6 8,610)
+   * - ``b3``
+     - 64-bit slices in six fences, each placed to keep its bits' wires
+       from crossing joints (a count of crossings by pin and pair position),
+       channel 12 um, reserve 15% on M2 to M5
+     - 968 (joint of pairs 2 and 3)
+     - 7,189 (M6 2,749, M4 2,054, M2 1,951)
+   * - ``b4``
+     - as ``b3``, with the partition's abstract opening M6 over its area
+       (its own M6 holds only its supply straps and 894 um of signal wire)
+     - as ``b3``
+     - 2,578 (M6 1,177, M7 871, M4 331)
+
+A count over every slice order and merge position gives at least 512
+write-bus wires and 128 release wires at the busiest joint, and the
+control, scan and repair nets add about 300 more. That is about 15% above
+the joint's tracks before any detour, and in each trial the overflow sits
+over the register files and in the channel at every joint. M6 over the
+partitions (``b4``) took some of it, but a wire must climb to M7 to reach
+it, and the remaining overflow stayed in the channel and over the row. The
+outline at 53% therefore stays open, with the stack of ``route_15`` as the
+best routed figure (47.50%, 43,074 um2). Routing it would need about 200
+more east-west tracks at each joint, which only a strip, a higher top layer
+or a second row of register files can give, or a pin order in the
+partitions that brings each slice's bits nearer its pair.
 
 Clock insertion
 ---------------

@@ -78,4 +78,4 @@ wce_top,route_15,shift_eco,scan_shift,0.0,0.0,8.0,0,,29448.8,25731,b18eb21
 wce_top,route_15,eco,full_rate,0.0,0.0,7.2,0,0,29453.8,25770,b18eb21
 wce_top,route_15,hold_eco,full_rate,,,,,11,,,b18eb21
 wce_top,route_15,signoff,full_rate,0.0,0.0,1.1,0,0,3731.0,,b18eb21
-wce_link,route_8,signoff,full_rate,0.0,0.0,6.5,0,0,3086.5,19511,7565656
+wce_link,route_8,signoff,full_rate,0.0,0.0,6.5,0,0,3086.5,19511,d36c61d

@@ -32,3 +32,11 @@ name = ["core_clk*"]
 modes = ["full_rate", "half_rate"]
 period_ns = 1.0
 uncertainty_ns = [0.01, 0.03]
+
+# OUTLINE
+# The partition's outline at the specification's 58% utilization of its
+# routed cells (about 3,110 um2 in all), near 3:2 with the long side on
+# the PHY edge.
+[[goal]]
+figure = "die_area_um2"
+max = 5550

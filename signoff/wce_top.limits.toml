@@ -74,3 +74,11 @@ output_ns = [0.0, 0.45]
 [[goal]]
 figure = "bench_flits_per_kcycle"
 min = 990
+
+# OUTLINE
+# The top's outline at the specification's 53% utilization of every
+# level's cells and the fourteen register files (about 20,200 um2 in all),
+# four partitions wide.
+[[goal]]
+figure = "die_area_um2"
+max = 39000

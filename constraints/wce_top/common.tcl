@@ -20,10 +20,11 @@ foreach module {0 1 2 3} {
 
 # Mean module-clock arrival inside the partition, in ps, for each corner. It
 # is the mean register arrival of phy_full_mux from the partition's pin,
-# measured with mean_clock_arrival on the routed partition and its SPEF, and
-# the half leg lies within 1 ps of it. The budget used before the tree was
-# 310 ps at the slow corner (350 ps insertion less half of the 80 ps skew).
-set partition_clock_arrival {slow 271 typical 204 fast 168}
+# measured with mean_clock_arrival on the routed partition and its SPEF
+# (partition run route_8, final reports), and the half leg lies within 1 ps
+# of it. The budget used before the tree was 310 ps at the slow corner
+# (350 ps insertion less half of the 80 ps skew).
+set partition_clock_arrival {slow 280.5 typical 211.6 fast 174.5}
 
 # The flow times the slow corner alone.
 set role slow
@@ -119,6 +120,10 @@ set asynchronous_ports [get_ports {core_rst_n m*_phy_rst_n m*_rate_half}]
 set_max_delay 1000 -ignore_clock_latency -from $asynchronous_ports
 # These inputs change at any time, so a hold check has no meaning on them.
 set_false_path -hold -from $asynchronous_ports
+# The first stage of each partition's PHY reset synchronizer
+# (u_linkN/u_phy_reset_sync.stage1) loads a constant 1, so its D pin starts
+# and ends no path. Flat timing lists these four pins as unconstrained, and
+# nothing is to be timed there.
 
 # SCAN OUTPUTS
 # The chains shift only in scan_shift, where scan_out has its budget. In

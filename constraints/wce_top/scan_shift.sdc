@@ -13,7 +13,10 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
 # The tester stops the PHY word clocks during shift. They reach only the
-# switches' enable flops inside the partitions, which are on no chain.
+# switches' enable flops inside the partitions, which are on no chain. Their
+# 16 D pins (full_enable, full_stage1, half_enabled and half_stage1 of each
+# u_linkN/u_clock_switch) then have no clock and are left untimed in shift;
+# full_rate and half_rate time them.
 set_case_analysis 0 [get_ports {m*_phy_full_clk m*_phy_half_clk}]
 
 # DERATES

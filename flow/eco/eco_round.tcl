@@ -120,15 +120,18 @@ proc hold_by_load_pins {prefix corner margin setup_margin rounds refresh} {
 # net's pins have none, and it stops with DRT-1231: on a flop's SE pin in
 # pin access in run route_12, and in a later pass in runs route_13 and
 # route_15 (u_coalescer.db_header[38] SE, whose scan-enable net no round had
-# touched). Each such pin's net then loses its wires too and the route is
-# run again, as often as the router names new pins. The earlier fallback,
-# routing every signal net again, rerouted the clock tree's neighbours and
-# left 11 spacing violations beside the core clock mux (run route_15).
-# Rerouting the clock tree in run route_13 took one leaf's input wire from
-# about 25 to 68 ps at FF and left two flops 13.6 ps short of hold, so the
-# tree keeps its wires unless the router names one of its pins.
-# Returns the number of nets routed again; stops if the route leaves a
-# violation.
+# touched). Such a pin's net then loses its wires too and the route runs
+# again. On the top of run route_15 the scan-enable nets so given were laid
+# with shorts to wires of nets the router had not been given (13 violations
+# in a trial of the closing ECO), so each net in a violation with a net of
+# the round is given to the router as well, for at most eight passes. The
+# earlier fallback, routing every signal net again, rerouted the clock
+# tree's neighbours and left 11 spacing violations beside the core clock mux
+# (run route_15). Rerouting the clock tree in run route_13 took one leaf's
+# input wire from about 25 to 68 ps at FF and left two flops 13.6 ps short
+# of hold, so the tree keeps its wires unless the router names one of them.
+# Returns the number of nets routed again; stops if a violation on a net of
+# the round is left after the last pass.
 proc eco_round {repair prefix corners margin setup_margin rounds markers route} {
     if {$route ni {none changed signal all}} {
         error "eco_round: route must be none, changed, signal or all, not $route"
@@ -209,42 +212,93 @@ proc eco_round {repair prefix corners margin setup_margin rounds markers route} 
     if {$route eq "none" || [dict size $nets] == 0} {
         return [dict size $nets]
     }
+    # The router computes access points only for the pins of the nets it is
+    # given, and lays no wire of a net it is not given. A route that stops on
+    # a pin without access point (DRT-1231), or leaves a violation between
+    # one of its nets and another net, therefore gives that other net to the
+    # router too, wires destroyed, and routes again.
     set route_log [file rootname $markers].log
     for {set attempt 1} {1} {incr attempt} {
+        if {$attempt > 8} {
+            error "eco: the route did not converge in eight passes, see $markers"
+        }
         file delete -force $markers $route_log
-        if {![catch {tee -file $route_log [list detailed_route -output_drc $markers -verbose 1]} message]} {
-            break
-        }
-        if {![string match *DRT-1231* $message] || $attempt > 12} {
-            error $message
-        }
-        set log [open $route_log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-        close $log
-        set added 0
-        foreach {line pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: no instance for the pin $pin in the router's message"
+        set failed [catch {tee -file $route_log [list detailed_route -output_drc $markers -verbose 1]} message]
+        set added {}
+        if {$failed} {
+            if {![string match *DRT-1231* $message]} {
+                error $message
             }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+            set log [open $route_log]
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+            close $log
+            foreach {line pin} $pins {
+                set split [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+                if {$inst eq "NULL"} {
+                    error "eco: no instance for the pin $pin in the router's message"
+                }
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+                if {$net ne "NULL"} {
+                    lappend added $net
+                }
+            }
+        } else {
+            if {![file exists $markers]} {
+                error "the ECO route wrote no violation report"
+            }
+            set file [open $markers]
+            set report [read $file]
+            close $file
+            set own 0
+            set others 0
+            foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+                set names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+                set touched 0
+                foreach name $names {
+                    if {[dict exists $nets $name]} {
+                        set touched 1
+                    }
+                }
+                if {!$touched} {
+                    incr others
+                    continue
+                }
+                incr own
+                foreach name $names {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend added $net
+                    }
+                }
+            }
+            if {$own + $others != [regexp -all {violation type} $report]} {
+                error "eco: unread lines in $markers"
+            }
+            if {$own == 0} {
+                break
+            }
+        }
+        set fresh 0
+        foreach net $added {
+            if {[dict exists $nets [$net getName]]} {
                 continue
             }
             dict set nets [$net getName] $net
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            puts "eco: $pin has no access point; [$net getName] loses its wires too"
-            incr added
+            incr fresh
         }
-        if {$added == 0} {
-            error "eco: the router stopped ($message) on no pin that could be freed"
+        if {$fresh == 0} {
+            error "eco: the route stopped or left violations on no net that could be given to it, see $markers"
         }
+        puts "eco: pass $attempt gives the router $fresh more nets"
     }
-    if {![file exists $markers] || [file size $markers] > 0} {
-        error "the ECO route left violations, see $markers"
-    }
+    # The router also reports violations between wires that it did not lay:
+    # 38 beside the core clock mux on the routed top of run route_15, between
+    # its clock nets and the rails, found before its first pass, which
+    # sign-off's DRC and routing checks passed. Those are counted and left.
+    puts "eco: $others violations between wires that this round did not route, as before it"
     return [dict size $nets]
 }
