@@ -1,4 +1,4 @@
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-signoff
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-signoff top-outline-53
 
 TOP_BUILD := build/wce_top
 TOP_THREADS ?= 7
@@ -125,3 +125,33 @@ top-gds: top-final
 # SIGN-OFF
 top-signoff: top-gds
 	signoff run signoff/wce_top.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/wce_top
+
+# OUTLINE AT 53%, TRIAL
+# Placement and global route of the outline that 53% gives (plan, Outline at
+# 53%), in a build folder of its own. OUTLINE_M6=open gives the partition's
+# abstract its real M6 shapes in place of the whole-block obstruction.
+OUTLINE_BUILD := build/wce_top_outline_53
+OUTLINE_M6 ?= closed
+OUTLINE_ENV := FLOW_COMMON=flow/common FLOW_BUILD=$(OUTLINE_BUILD) FLOW_SDC=flow/wce_top/flow.sdc \
+               FLOW_VTS="LVT RVT SLVT" FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_THREADS=$(TOP_THREADS) \
+               FLOW_EXTRA_LIBS="$(TOP_MACRO_LIB) $(OUTLINE_BUILD)/views/wce_link_%CORNER%.lib" \
+               FLOW_LINK_ODB=$(TOP_LINK_ODB)
+
+top-outline-53:
+	mkdir -p $(OUTLINE_BUILD)/views $(OUTLINE_BUILD)/logs
+	cp build/wce_link/final_views/wce_link_*.lib $(OUTLINE_BUILD)/views/
+	if [ "$(OUTLINE_M6)" = open ]; then \
+	  TRIAL_LINK_ODB=$(TOP_LINK_ODB) TRIAL_EXACT_LEF=$(OUTLINE_BUILD)/wce_link_exact.lef \
+	    openroad -exit -no_init -no_splash flow/wce_top/outline_53/exact_abstract.tcl > $(OUTLINE_BUILD)/logs/abstract.log && \
+	  $(PYTHON_EXE) flow/wce_top/outline_53/open_m6.py build/wce_link/final_views/wce_link.lef \
+	    $(OUTLINE_BUILD)/wce_link_exact.lef $(OUTLINE_BUILD)/views/wce_link.lef; \
+	else cp build/wce_link/final_views/wce_link.lef $(OUTLINE_BUILD)/views/; fi
+	$(MAKE) top-synth TOP_BUILD=$(OUTLINE_BUILD) TOP_VIEWS=$(OUTLINE_BUILD)/views
+	for stage in outline_53/floorplan taps pdn outline_53/pins scan outline_53/place stitch detail_place picture outline_53/global_route; do \
+	  echo "top-outline-53: $$stage"; \
+	  env $(OUTLINE_ENV) openroad -exit -no_init -no_splash flow/wce_top/$$stage.tcl > $(OUTLINE_BUILD)/logs/$$(basename $$stage).log 2>&1 || \
+	    { tail -20 $(OUTLINE_BUILD)/logs/$$(basename $$stage).log; exit 1; }; \
+	done
+	$(PYTHON_EXE) flow/wce_top/picture.py $(OUTLINE_BUILD)/reports/placement_boxes.txt $(OUTLINE_BUILD)/placed.png 1800
+	$(PYTHON_EXE) flow/wce_top/picture.py $(OUTLINE_BUILD)/reports/congestion_boxes.txt $(OUTLINE_BUILD)/congestion.png 1800
+	cat $(OUTLINE_BUILD)/reports/outline_trial.figures

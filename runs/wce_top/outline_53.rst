@@ -10,9 +10,12 @@ the flow on the synthesized netlist of ``route_15`` and the partition views
 of ``route_7``, then one global route with the flow's layer settings and
 30 passes to remove overflow, before the tree. The same global route on the
 placed database of ``route_15`` ends without overflow, which makes it a fair
-judge of an outline. The trial scripts changed ``floorplan.tcl``,
-``pins.tcl`` and ``place.tcl`` of the top; they are described in the plan
-(Floorplan, Outline at 53%) and not kept in the flow.
+judge of an outline. The trial's floorplan, pin, placement and global route
+scripts stand in ``flow/wce_top/outline_53`` with the settings of ``b3``,
+and ``make top-outline-53`` runs them (``OUTLINE_M6=open`` for ``b4``).
+``b1`` and ``b2`` were earlier states of the same scripts: ``b1`` had the
+two merge fences of the table below and an 11.472 um channel, ``b2`` the six
+fences with that channel and the flow's reserve of 25%.
 
 Results
 -------
