@@ -122,9 +122,12 @@ proc hold_by_load_pins {prefix corner margin setup_margin rounds refresh} {
 # route_15 (u_coalescer.db_header[38] SE, whose scan-enable net no round had
 # touched). Such a pin's net then loses its wires too and the route runs
 # again. On the top of run route_15 the scan-enable nets so given were laid
-# with shorts to wires of nets the router had not been given (13 violations
-# in a trial of the closing ECO), so each net in a violation with a net of
-# the round is given to the router as well, for at most eight passes. The
+# with shorts to wires of nets the router had not been given, so each net in
+# a violation with a net of the round is given to the router as well. In a
+# trial of the closing ECO on that database, 13 shorts and spacing
+# violations between one scan-enable net and its neighbours stayed even once
+# all of them were given, so a changed route that has not converged in three
+# passes routes every signal net again, and the route stops after eight. The
 # earlier fallback, routing every signal net again, rerouted the clock
 # tree's neighbours and left 11 spacing violations beside the core clock mux
 # (run route_15). Rerouting the clock tree in run route_13 took one leaf's
@@ -277,6 +280,17 @@ proc eco_round {repair prefix corners margin setup_margin rounds markers route} 
             }
             if {$own == 0} {
                 break
+            }
+        }
+        # A route of the changed nets that has not converged in three passes
+        # takes every signal net, as the signal route does.
+        if {$route eq "changed" && $attempt >= 3} {
+            puts "eco: the changed nets did not route clean in $attempt passes; every signal net is routed again"
+            set route signal
+            foreach net [$block getNets] {
+                if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+                    lappend added $net
+                }
             }
         }
         set fresh 0
