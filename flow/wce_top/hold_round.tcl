@@ -2,7 +2,8 @@ source flow/wce_top/session.tcl
 source flow/eco/eco_round.tcl
 
 set round $::env(ECO_ROUND)
-open_extracted $::env(ECO_INPUT) $::env(FLOW_SDC) $build_dir/5_4_hold_round_$round.spef
+set mode $::env(ECO_MODE)
+open_extracted $::env(ECO_INPUT) $::env(ECO_SDC) $build_dir/5_4_hold_${mode}_$round.spef
 source [file dirname [info script]]/phy_hold.tcl
 
 proc worst_hold {} {
@@ -18,7 +19,8 @@ if {$worst < $::env(ECO_MARGIN)} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     set before [llength [[ord::get_db_block] getInsts]]
-    eco_round {} hold_last_$round FF $::env(ECO_MARGIN) 10 2 $build_dir/reports/5_4_hold_round_${round}_drc.rpt changed
+    eco_round {} hold_last_${mode}_$round FF $::env(ECO_MARGIN) 10 2 \
+        $build_dir/reports/5_4_hold_${mode}_${round}_drc.rpt changed
     set cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
     check_placement
     connect_supplies
