@@ -263,10 +263,10 @@ taken to arrive at the neighbour's registers with the insertion given.
 
 The PHY clocks reach no register of the top, so the PHY budgets count from
 virtual clocks whose source latency stands for the module clock's insertion
-inside the partition. The top's constraints set it to 271, 204 and 168 ps at
-SS, TT and FF. The partition's routed tree measures 280.5, 211.6 and
-174.5 ps (``route_7``), so the PHY's clock must reach its registers with
-that insertion for the budgets to hold (see Open items). ``core_clk``
+inside the partition. The top's constraints set it to the partition's
+measured mean module-clock arrival, 280.5, 211.6 and 174.5 ps at SS, TT and
+FF (``route_8``), so the PHY's clock must reach its registers with that
+insertion for the budgets to hold. ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
@@ -448,13 +448,15 @@ Open items
   ``parasitics`` check (596 PHY nets, whose ports lie on the partitions'
   own pins, have no top-level wire) and the ``port_buffers`` item (607 PHY
   inputs meet their buffers inside the partitions).
-- The top's utilization is 47.50% against 53% (``route_15``).
-- The virtual-clock latency of the PHY budgets at the top (271, 204 and
-  168 ps) is 9.5, 7.6 and 6.5 ps below the partition's measured mean
-  module-clock arrival (280.5, 211.6 and 174.5 ps, ``route_7``), so the
-  top's PHY port checks are optimistic for hold by that much. Flat timing
-  over both levels, which times the partition's own tree, gave +26.1 ps of
-  hold at the receive inputs (``route_15``).
+- The top's utilization is 47.50% against 53% (``route_15``), and its die
+  of 43,074 um2 is over the goal of 39,000 um2. The outline at 53% could not
+  be routed (plan, Outline at 53%).
+- A module whose word clock runs at ``core_clk``'s own rate while slower
+  modules slide past it is refused for a full FIFO now and then: 3 times
+  in 200,000 core cycles at 0, -50, -100 and -200 ppm (``make bench-ppm``,
+  seed 16), because the merge reads a FIFO at most every fourth cycle. The
+  fix is in the plan (Testbench misses), and a word clock faster than
+  ``core_clk`` is outside the block's tolerance.
 - The register files are timed and powered from a typical-only view, so
   the top's setup of +61.9 ps at SS and its power are estimates
   (``route_15``).

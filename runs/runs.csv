@@ -79,3 +79,14 @@ wce_top,route_15,eco,full_rate,0.0,0.0,7.2,0,0,29453.8,25770,b18eb21
 wce_top,route_15,hold_eco,full_rate,,,,,11,,,b18eb21
 wce_top,route_15,signoff,full_rate,0.0,0.0,1.1,0,0,3731.0,,b18eb21
 wce_link,route_8,signoff,full_rate,0.0,0.0,6.5,0,0,3086.5,19511,d36c61d
+wce_top,b1,outline_53_groute,full_rate,,,,35981,,,,f9385a5
+wce_top,b2,outline_53_groute,full_rate,,,,24071,,,,f9385a5
+wce_top,b3,outline_53_groute,full_rate,,,,7189,,,,f9385a5
+wce_top,b4,outline_53_groute,full_rate,,,,2578,,,,f9385a5
+wce_top,route_16,global_route,full_rate,0.0,0.0,-8.9,0,,29373.3,25026,c9b915d
+wce_top,route_16,detail_route,full_rate,,,,0,0,,,c9b915d
+wce_top,route_16,shift_eco,scan_shift,0.0,0.0,8.0,0,,29377.3,25092,c9b915d
+wce_top,route_16,eco,full_rate,0.0,0.0,5.2,0,0,29381.6,25127,c9b915d
+wce_top,route_16,hold_eco,full_rate,,,7.1,0,0,29381.6,25127,c9b915d
+wce_top,route_16,signoff,full_rate,0.0,0.0,7.1,0,0,3658.9,,c9b915d
+wce_top,route_16,signoff,scan_shift,0.0,0.0,0.4,0,0,3658.9,,c9b915d
