@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/scan_shift.sdc on top run route_15, corner SS.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/scan_shift.sdc on top run route_16, corner SS.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -15,7 +15,10 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
 # The tester stops the PHY word clocks during shift. They reach only the
-# switches' enable flops inside the partitions, which are on no chain.
+# switches' enable flops inside the partitions, which are on no chain. Their
+# 16 D pins (full_enable, full_stage1, half_enabled and half_stage1 of each
+# u_linkN/u_clock_switch) then have no clock and are left untimed in shift;
+# full_rate and half_rate time them.
 set_case_analysis 0 [get_ports {m*_phy_full_clk m*_phy_half_clk}]
 
 # DERATES
@@ -36,18 +39,18 @@ set_load 10 [all_outputs]
 # TEST INTERFACE
 # The tester drives and samples every pin on scan_clk, with half a period on
 # each side, as at the partition's own pins.
-# scan_clk: mean register arrival 435.3 ps at SS, measured with mean_clock_arrival on top run route_15.
+# scan_clk: mean register arrival 439.3 ps at SS, measured with mean_clock_arrival on top run route_16.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock scan_clk -max 5435.3 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 435.3 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 4564.7 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min -435.3 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 5439.3 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 439.3 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 4560.7 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min -439.3 [get_ports {scan_out[*]}]
 
 # In test mode the resets follow their pins past the synchronizers, so they
 # are timed like the functional pins, which reach the flops' data inputs in
 # shift too.
-set_input_delay -clock scan_clk -max 5435.3 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
-set_input_delay -clock scan_clk -min 435.3 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
-set_output_delay -clock scan_clk -max 4564.7 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
-set_output_delay -clock scan_clk -min -435.3 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
+set_input_delay -clock scan_clk -max 5439.3 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
+set_input_delay -clock scan_clk -min 439.3 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
+set_output_delay -clock scan_clk -max 4560.7 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
+set_output_delay -clock scan_clk -min -439.3 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
