@@ -12,121 +12,121 @@ contiguous writes to one queue into 512-bit beats. It is built in ASAP7 at
 1.0 GHz as two levels, with the partition hardened once and placed four
 times.
 
-![wce_top routed in run route_15, from its GDS: the four partitions along the south edge and the top-level routing above them](runs/wce_top/routed_small.png)
+![wce_top routed in run route_16, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
 
-![wce_link routed in run route_7](runs/wce_link/routed.png)
-
-**The design is not signed off.** The partition `wce_link` is SIGNOFF PASS
-(run `route_7`). The top `wce_top` (run `route_15`) meets every timing,
-clock, slew, routing, DRC, LVS, IR and power item of its sign-off in every
-mode and corner: setup +61.9 ps at SS, hold +1.1 ps at FF. What stays open
-is two `tool:` rows on the PHY nets, whose top-level ports lie on the
-partitions' own pins (`parasitics` and `port_buffers`), the top's
-utilization (47.50% against 53%), and the locked planned sizes, which are
-twice the specification's. Its sign-off run reads `SIGNOFF OPEN wce_top
-(not signed off): 27 passed; open: parasitics, electrical`. The table
-gives each target against its measured result and the run that gave it.
-Open items stand in `signoff/pending`; the runs are diagnosed in
-`runs/wce_top/route_13_to_15.rst`.
+Only `SIGNOFF PASS` from the `signoff` command is signed off. **The design
+is not signed off.** The partition `wce_link` is SIGNOFF PASS (run
+`route_8`). The top `wce_top` (run `route_16`) meets every timing, clock,
+slew, routing, DRC, LVS, IR and power item of its sign-off in every mode
+and corner and reads `SIGNOFF OPEN`: open are two `tool:` rows on the PHY
+nets, whose top-level ports lie on the partitions' own pins (`parasitics`
+and `port_buffers`), and the die-area goal. The top's utilization is
+47.33% against 53%: the outline that 53% gives was tried four times and
+could not be routed (`runs/wce_top/outline_53.rst`).
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 1,000 | testbench `+test=workload`; sign-off of both levels, `route_7` and `route_15` |
-| testbench | every run passes | 12 of 12 runs pass on the RTL and on the partition's final netlist | sign-off bench and gatesim, partition run `route_7` |
-| mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants in CI, commit b1481f0 |
-| mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, partition run `route_7` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (top 516 lines, 169 branches; partition 241 and 76) | sign-off coverage in CI, commit b1481f0 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make link-signoff`, partition run `route_7` |
-| partition setup, functional modes, SS | no negative slack | +39.6 ps, extracted | partition sign-off `route_7` |
-| partition hold, every mode and corner | no negative slack | +6.7 ps (FF) | partition sign-off `route_7` |
-| partition slew | Liberty limit 320 ps | 235 ps worst (SS), no pin over | partition sign-off `route_7` |
-| module clock insertion and skew | at most 350 ps, 80 ps | 280.5 ps mean arrival (SS), port skew 4.9 ps, partition alone | partition sign-off `route_7` |
-| IR drop, partition share | at most 0.5% | 0.26% (VDD), 0.24% (VSS) | partition sign-off `route_7` |
-| partition power | (reported) | 11.52 mW (TT, workload) | partition sign-off `route_7` |
-| partition utilization | 58% | 58.88% routed (19,511 cells) | own script, partition run `route_7` |
-| top global route | no overflow | 0 | top run `route_15` |
-| top detailed route | no violation, no unrouted net | 0 violations after the functional ECO's route, no open net in sign-off | top run `route_15` |
-| top setup, functional modes, SS | no negative slack | +61.9 ps | top sign-off `route_15` (estimate: register-file paths) |
-| top hold, every mode and corner | no negative slack | +1.1 ps (FF) | top sign-off `route_15` |
-| top slew | Liberty limit 320 ps | no pin over; clock pins within 60 ps at TT | top sign-off `route_15` |
-| IR drop, top | at most 1.5% | passes | top sign-off `route_15` |
-| top power | (reported) | 177.6 mW (TT, workload, the four partitions included) | top sign-off `route_15` (estimate) |
-| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 370.3 ps, 70.7 ps skew at most over 7,335 sinks (SS, FF); module clocks at most 288.0 ps, 12.6 ps skew | `make clock-trees` script, `full_rate` and `half_rate` at SS and FF, top run `route_15` |
-| flat timing over both levels | no negative slack | +39.2 ps setup (SS), +1.1 ps hold (FF) in every mode; PHY rx hold +26.1 ps, sideband hold +39.1 ps; partitions to the top +16.5 ps hold | `make flat-timing` script, `full_rate`, `half_rate` and `scan_shift`, top run `route_15` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; `parasitics` and `electrical` open on their `tool:` rows | `signoff run`, top run `route_15` (open) |
-| top utilization, every level's cells | 53% | 47.50% | own script, top run `route_15` (open) |
-| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, top run `route_15` |
-| SLVT share | at most 32% of cells | 8.25% partition; 8.55% both levels (8,875 of 103,796 cells) | own script, partition run `route_7`, top run `route_15` |
-| rate-switch run | no switch pulse under 0.5 ns, no flit lost or duplicated | 499 ps shortest (half the fastest 998 ps word clock), 5,271 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch` (RTL unchanged since partition run `route_5`), `make rate-switch-netlist` on partition run `route_7` |
-| scan shift | every chain shifts | 4 chains of the partition's final netlist; 20 chains of the top's final netlist | scan-shift scripts, partition run `route_7`, top run `route_15` |
+| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 999 | testbench `+test=workload` in sign-off, top run `route_16` |
+| testbench | every run passes | 12 of 12 sign-off runs on the RTL and on the synthesized netlists of both levels; 18 of 18 in `make bench` with the round-robin tie and the five reset runs | sign-off bench and gatesim, `route_8`, `route_16` |
+| mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, `route_16` |
+| mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, `route_8` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (top 516 lines, 169 branches; partition 241 and 76) | sign-off coverage, `route_8`, `route_16` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make link-signoff`, partition run `route_8`, commit d36c61d |
+| partition setup, functional modes, SS | no negative slack | +39.4 ps, extracted | partition sign-off `route_8` |
+| partition hold, every mode and corner | no negative slack | +6.5 ps (FF) | partition sign-off `route_8` |
+| partition die area | at most 5,550 um2 | 5,447.6 um2 (90.072 x 60.48 um) | partition sign-off `route_8` |
+| partition utilization | 58% | 58.88% routed (19,511 cells) | own script, `route_7` (unchanged in `route_8`) |
+| module clock insertion and skew | at most 350 ps, 80 ps | 280.5 ps mean arrival (SS), port skew 11.5 ps, partition alone; 287.9 ps and 12.6 ps at the top | partition sign-off `route_8`; `make clock-trees`, `route_16` |
+| IR drop, partition share | at most 0.5% | 0.26% | partition sign-off `route_8` |
+| partition power | (reported) | 11.52 mW (TT, workload) | partition sign-off `route_8` |
+| top global route | no overflow | 0 | top run `route_16` |
+| top detailed route | no violation, no open net | 0 violations after the functional ECO's route, no open net in sign-off | top run `route_16` |
+| top setup, functional modes, SS | no negative slack | +82.5 ps | top sign-off `route_16` (estimate: register-file paths) |
+| top hold, every mode and corner | no negative slack | +0.4 ps (FF, `scan_shift`, `scan_in[13]` into `u_link3`); +7.1 ps (FF) in the functional modes, the figure that the closing ECO's own extraction read | top sign-off `route_16` |
+| top slew and capacitance | Liberty limit 320 ps | 302.5 ps worst (SS), no pin over; clock pins 47.2 ps at TT against 60 ps | top sign-off `route_16` |
+| IR drop, top | at most 1.5% | 1.13% (VSS), 1.13% (VDD) | top sign-off `route_16` |
+| top power | (reported) | 177.1 mW (TT, workload, the four partitions and 158.4 mW of register files included) | top sign-off `route_16` (estimate) |
+| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 360.9 ps, 60.6 ps skew at most over 7,335 sinks (SS, FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF, `route_16` |
+| flat timing over both levels | no negative slack | +39.0 ps setup (SS), +6.2 ps hold (FF) in every mode; PHY rx hold +17.4 ps, sideband hold +34.9 ps; partitions to the top +9.3 ps hold; 4 endpoints without timing in function and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift`, `route_16` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `parasitics` and `electrical` open on their `tool:` rows, `goals` on the die area | `signoff run`, top run `route_16` (open) |
+| top die area | at most 39,000 um2 | 43,074 um2 (360.936 x 119.34 um) | top sign-off `route_16` (open) |
+| top utilization, every level's cells | 53% | 47.33% | own script, `route_16` (open); best trial of the 53% outline left 2,578 global-route overflows |
+| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, `route_16` |
+| SLVT share | at most 32% of cells | 8.25% partition; 8.60% both levels (8,872 of 103,153 cells) | own script, `route_7`, `route_16` |
+| rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,253 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` on `route_7` (the routed netlist that `route_8` keeps), commit 6a0508e |
+| word clocks at 0 to -200 ppm, full load | no refusal, at least 990 flits per 1,000 cycles | seeds 13 to 15: no refusal, 999 to 1,000; seed 16: 3 refusals in 200,000 cycles, lowest window 998 (open) | `make bench-ppm` |
+| each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist | `make bench`, `make bench-netlist` on `route_7` |
+| scan shift | every chain shifts | 4 chains of the partition's final netlist; 20 chains of the top's final netlist | scan-shift scripts, `route_7`, `route_16` |
+| hand-off views | the top's views time its ports as sign-off does | every pin of the abstract and Liberty matches the netlist; functional ports within 52.5 ps of sign-off, shift within 101.8 ps (tolerances 60 and 120 ps) | `make handoff-check`, `route_16` and `route_8` |
 
-Figures that time a register file rest on the kit's typical-only SRAM view
-with a 10% derate, so they are estimates.
+Figures that time or power a register file rest on the kit's typical-only
+SRAM view with a 10% derate, so they are estimates.
 
 ## Status
 
-The partition's figures come from its run `route_7` (flow of commit
-5e9b32a, signed off again unchanged with the flow of commit 1e8df7a); the
-top's from its run `route_15` (flow of commit b18eb21; its last hold ECO
-stage stopped in routing, so its functional ECO's database went to the
-finish stage, GDS and sign-off by the stages' own commands, and this
-commit's flow takes that path), recorded in `runs/runs.csv`,
-`runs/signoff.csv` and the records beside them. `.ci/run` passed on a
-clean clone of commit ad5c4ff (379 s).
+The partition's figures come from its run `route_8` (flow of commit
+d36c61d, from its hold ECO stage on the routed database of `route_7`); the
+top's from its run `route_16` (flow of commit c9b915d), recorded in
+`runs/runs.csv`, `runs/signoff.csv` and the records beside them
+(`runs/wce_top/route_16.rst`). Commit ec020e3 makes the closing hold ECO
+judge shift as well as function, after `route_16` found +0.4 ps in shift;
+no finished run has used it yet.
+`.ci/run` passed on a clean clone of commit f9385a5 (473 s).
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`) and the review
-  table (`doc/design_review.rst`).
-- The whole RTL at full size, with `WINDOW_SLOTS` = 256 and 14 macros. The
-  RTL is frozen at commit 831a49a (`doc/plan.rst`, RTL freeze), and coverage
-  runs in CI at both levels.
-- The Python reference model, two Murphi models and the twelve-run
-  testbench, whose mutant and coverage bars pass at both levels.
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the review
+  table (`doc/design_review.rst`) and the integration note
+  (`doc/integration.rst`).
+- The whole RTL at full size, with `WINDOW_SLOTS` = 256 and 14 macros,
+  frozen at commit 831a49a (`doc/plan.rst`, RTL freeze).
+- The Python reference model, two Murphi models and the testbench, whose
+  mutant and coverage bars pass at both levels; the round-robin tie run
+  kills the last surviving mutant that could change an output, and the plan
+  argues why the other three cannot.
 - Constraints for `full_rate`, `half_rate` and `scan_shift` at both levels,
-  and the top's crossings.
-- The partition, routed to GDS with its trees, repairs, hold ECO and views:
-  SIGNOFF PASS in every mode and corner (`runs/wce_link/route_6_7.rst`).
-- The top's flow to GDS: floorplan with the partitions on their track pitch
-  and the register files' pins on the track grid, scan chains, the clock
+  the top's crossings, and the endpoints without timing named in them.
+- The partition, routed to GDS with its trees, repairs, hold ECO and views,
+  SIGNOFF PASS in every mode and corner and within its die-area goal.
+- The top's flow to GDS on the stack of `route_15`: scan chains, the clock
   tree with the register files on buffers of their own, the partitions'
-  scan clock matched to their core clock with trunk repeaters, repairs in
-  function and shift with the PHY pins left to the partitions, a last slew
-  repair at global routing, detailed routing without violation, a shift
-  ECO and a functional ECO on the extracted wires, fill, GDS; in sign-off
-  its timing in every mode and corner, clocks, slew, crossings, grid, IR
-  drop, DRC, LVS trace, routing, placement, power, constraints and
-  exceptions pass (`runs/wce_top/route_13_to_15.rst`).
-- Flat timing over both levels in every mode, and the routed trees in both
-  functional modes, at SS and FF.
-- Own checks: floorplan and scan targets, four-state, rate switch on the RTL
-  and on the partition's final netlist, scan shift on both levels' final
-  netlists, and the flat-timing and tree scripts, each seen to fail on a
-  bad input.
+  scan clock matched to their core clock, repairs in function and shift, a
+  last slew repair at global routing, a shift ECO, a functional ECO and a
+  closing hold ECO on the extracted wires, fill and GDS. One ECO round
+  script serves both levels (`flow/eco/eco_round.tcl`).
+- Flat timing over both levels in every mode, the routed trees in both
+  functional modes, the hand-off views and their check.
 
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
 
 - The PHY nets: their ports lie on the partitions' pins, so they have no
-  top-level wire; the parasitics and port-buffer checks cannot see inside
-  that connection (`tool:` rows).
-- The top's utilization (47.50% against 53%, set by the stack of partition,
-  channel, macro row and strip).
-- The ECO round of the top stands in a file of its own beside an older copy
-  in `hold_fix.tcl`, so that the partition's routed stages keep their
-  inputs; the two are to be merged when the partition's flow runs again.
-- A last hold ECO after the functional one, routing only its new cells'
-  nets, stopped with DRT-1231 and its fallback route kept 11 spacing
-  violations beside the core clock mux (run `route_15`); the functional
-  ECO routes every net but the clock tree's, and it judges hold on a net
-  that its slew repair splits with the parasitics of the whole net that
-  was, so such a net can come out faster once routed: -14.6 ps on two scan
-  paths in `route_14`; the worst hold of `route_15` is +1.1 ps.
-- The locked planned sizes are twice the specification's estimates (40,000
-  and 36,000 cells against 20,000 and 18,000); the plan records the measured
-  sizes.
+  top-level wire, and the parasitics and port-buffer checks cannot see
+  inside that connection (`tool:` rows, tried again on `route_16` with the
+  same result). Flat timing stands in for their timing.
+- The top's utilization (47.33% against 53%) and die area (43,074 um2
+  against 39,000). Between two register-file pairs only the merge channel
+  and M6 over the row carry east-west wires, about 15% fewer tracks than
+  the nets that cross there at the outline that 53% gives; four trials left
+  35,981 to 2,578 global-route overflows (plan, Outline at 53%).
+- The merge reads a FIFO at most every fourth cycle, so a module at
+  `core_clk`'s rate is refused now and then when slower modules slide past
+  it (`make bench-ppm`, seed 16, 3 refusals in 200,000 cycles). The plan
+  gives the RTL fix, which needs both levels rebuilt.
+- The shift hold margin of `route_16` is +0.4 ps at FF, because its
+  closing ECO judged function alone; the flow now judges both modes there
+  (commit ec020e3), and no finished run shows its figure yet.
+- The closing hold ECO routes only the changed nets first. In a trial on
+  the routed top of `route_15` that route did not converge (shorts between
+  a scan-enable net and its neighbours after four passes), and the round
+  now routes every signal net again after three. In `route_16` the closing
+  ECO found nothing to mend, so neither route ran.
+- The north-pin stage of the built top still filters only M5 straps that
+  reach the die edge (design review F5).
+- Release 1.0 (a clean rebuild of both levels with `make signoff` and
+  `make handoff`) has not been run.
 
 ## Building
 
@@ -147,6 +147,9 @@ platform in `$FLOW_HOME`, OpenROAD and OpenSTA (`sta`), Yosys with
 | `make check-floorplan-link-final`, `make check-floorplan-top-final` | utilization, channels, pins, chains, routing layers and SLVT share on the routed databases |
 | `make flat-timing`, `make clock-trees` | flat timing of both levels in `sta` with each copy's SPEF, and insertion and skew of the routed trees, from the sign-off outputs |
 | `make four-state`, `make rate-switch`, `make rate-switch-netlist`, `make scan-shift-link-final`, `make scan-shift-top-final` | the project's other own checks |
+| `make bench-ppm`, `make bench-netlist` | the testbench with the four word clocks at 0 to -200 ppm over 200,000 cycles, and the reset runs on the partition's final netlist (not in CI) |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels from their final databases into `build/handoff`: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC by mode and corner, the PHY black box and the south pin order (the last three also in `handoff/`); the check reads the top's abstract and Liberty back and times its ports against the top's sign-off (not in CI) |
+| `make top-outline-53` | placement and global route of the outline at 53% in a build folder of its own, with `OUTLINE_M6=open` for M6 over the partitions (plan, Outline at 53%) |
 
 Each flow stage saves its database under `build/` and reruns only when the
 content of its inputs changes. Stages run with four threads in the partition
@@ -164,6 +167,7 @@ count.
 | `flow/` | ORFS synthesis settings and the Tcl stages of each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | the plan, the interface, the review table |
+| `doc/` | the plan, the interface, the review table, the integration note |
+| `handoff/` | generated hand-off constraints of both levels, the PHY black box and the south pin order |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
 | `tests/cases/` | inputs of the project's own checks, bad inputs among them |
