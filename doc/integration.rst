@@ -11,12 +11,13 @@ and the test ports on the west and east edges.
 This note gives what the chip needs from the block and what the block needs
 from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
-plan". Figures come from the top run ``route_15`` and the partition run
-``route_7``, and each names its run. The top is being run again on a new
-outline of about 360.9 x 106.7 um in place of 360.936 x 119.34 um. Every
-figure marked (``route_15``) is to be refreshed from that run, and figures
-of the partition (``route_7``) stay. Figures that time or power a register
-file rest on the kit's typical-only SRAM view and are estimates.
+plan". Figures come from the top run ``route_16`` and the partition run
+``route_8``, and each names its run. ``route_16`` keeps the outline of
+``route_15`` (360.936 x 119.34 um, 43,074 um2) at 47.33% utilization,
+because the outline at 53% could not be routed (plan, Outline at 53%).
+``route_8`` repeated the partition's hold ECO on the routed database of
+``route_7``. Figures that time or power a register file rest on the kit's
+typical-only SRAM view and are estimates.
 
 Instantiation
 -------------
@@ -30,7 +31,7 @@ outline and pins.
 
    * - edge
      - ports
-     - pins (``route_15``)
+     - pins (``route_16``)
    * - south
      - ``mN_phy_full_clk``, ``mN_phy_half_clk``, ``mN_phy_rst_n``,
        ``mN_rate_half``, ``mN_rx_data[127:0]``, ``mN_rx_valid``,
@@ -47,7 +48,7 @@ outline and pins.
      - 43 pins on M4
    * - supply
      - ``VDD``, ``VSS``
-     - 68 straps each on M7, 0.544 um wide at a 5.4 um pitch, over the
+     - 67 straps each on M7, 0.544 um wide at a 5.4 um pitch, over the
        whole height
 
 The floor around the block must give the following:
@@ -56,7 +57,7 @@ The floor around the block must give the following:
   PHY budgets below apply at the block's pins, so any chip-level wire or
   repeater on a PHY net is the PHY's share.
 - The queue manager faces the north edge, and ``core_clk`` arrives at the
-  middle of that edge (x = 180.7 um in ``route_15``).
+  middle of that edge (x = 180.7 um in ``route_16``).
 - The chip grid lands on the block's M7 straps from M8. The block draws its
   current through them alone.
 - Chip routing over the block uses M8 and above. The abstract obstructs M1
@@ -82,23 +83,23 @@ reach its own registers with that insertion.
    * - ``core_clk``
      - fabric PLL, shared with the queue manager
      - 1000 ps
-     - 328.9 / 247.9 / 206.1 ps (``route_15``)
-     - 370.3 ps, 70.5 ps over 7,335 sinks with the partitions, at SS
-       (``route_15``); limit 595 ps and 100 ps
+     - 328.3 / 247.8 / 206.3 ps (``route_16``)
+     - 360.9 ps, 60.5 ps over 7,335 sinks with the partitions, at SS
+       (``route_16``); limit 595 ps and 100 ps
    * - ``mN_phy_full_clk``
      - PHY module N word clock, 8 GT/s
      - 1000 ps
-     - 280.5 / 211.6 / 174.5 ps from the partition pin (``route_7``)
-     - 288.0 ps, 12.6 ps at SS (``route_15``); limit 350 ps and 80 ps
+     - 280.5 / 211.6 / 174.5 ps from the partition pin (``route_8``)
+     - 287.9 ps, 12.6 ps at SS (``route_16``); limit 350 ps and 80 ps
    * - ``mN_phy_half_clk``
      - PHY module N word clock, 4 GT/s
      - 2000 ps
-     - 278.6 / 210.3 / 173.5 ps from the partition pin (``route_7``)
-     - 286.1 ps, 12.6 ps at SS (``route_15``)
+     - 278.6 / 210.3 / 173.5 ps from the partition pin (``route_8``)
+     - 286.1 ps, 12.6 ps at SS (``route_16``)
    * - ``scan_clk``
      - tester
      - 10000 ps
-     - 435.3 / 341.2 / 291.9 ps (``route_15``)
+     - 439.3 / 345.3 / 296.2 ps (``route_16``)
      -
 
 The module clocks are asynchronous to ``core_clk`` and to each other. What
@@ -134,8 +135,9 @@ asynchronous at the pin. Inside the partition a glitch-free switch passes
 the request through two falling-edge flops of each leg, so one leg stops
 before the other starts and no pulse at the switch output is shorter than a
 high phase of the running leg. The rate-switch run measured 499 ps as the
-shortest pulse, with 5,271 flits sent and released and none lost or
-duplicated (``make rate-switch-netlist`` on ``route_7``).
+shortest pulse, with 5,253 flits sent and released and none lost or
+duplicated (``make rate-switch-netlist`` on ``route_7``, not yet repeated on
+the netlist of ``route_8``).
 
 Link training drives the switch in this order:
 
@@ -270,10 +272,11 @@ insertion for the budgets to hold. ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
-Sign-off of ``route_15`` met every port budget in every mode. The worst
-output slack was +213.0 ps for setup (``db_valid``, SS) and +41.5 ps for
-hold (``db_data[32]``, FF). Flat timing of both levels gave +26.1 ps of hold
-at the PHY receive inputs and +39.1 ps at the sideband outputs (FF, shift).
+Sign-off of ``route_16`` met every port budget in every mode. The worst
+output slack was +205.5 ps for setup (``db_valid``, SS) and +38.3 ps for
+hold (``db_data[469]``, FF). Flat timing of both levels gave +17.4 ps of
+hold at the PHY receive inputs (FF, ``scan_shift``) and +34.9 ps at the
+sideband outputs (FF, ``half_rate``).
 
 Credits and doorbell beats
 --------------------------
@@ -293,7 +296,7 @@ Credits and doorbell beats
 - A flit that arrives in order and ends a run is on the doorbell port
   within 9 ``core_clk`` cycles of its FIFO read. With all modules at full
   rate and credits always available the block delivers one flit a cycle
-  (1,000 flits per 1,000 cycles in the workload run of ``route_15``'s
+  (999 flits per 1,000 cycles in the workload run of ``route_16``'s
   sign-off).
 
 The beat format and the coalescing rules are in the interface note, section
@@ -314,14 +317,14 @@ modules at full rate.
      - run
    * - ``wce_link``, each copy
      - 11.52 mW (clock 2.34 mW, leakage 0.04 mW)
-     - partition sign-off ``route_7``
+     - partition sign-off ``route_8``
    * - ``fakeregfile_128x64``, each of 14
      - 5.52 mW from the kit's typical view (estimate); the plan's figure,
        set in the top's sign-off configuration, is 2.5 mW
-     - top sign-off ``route_15``
+     - top sign-off ``route_16``
    * - ``wce_top`` in all, the four partitions included
-     - 177.6 mW (estimate)
-     - top sign-off ``route_15``
+     - 177.1 mW (estimate)
+     - top sign-off ``route_16``
 
 Static IR drop is limited to 2% of each rail for the block, and the drops
 of the two levels add along the path from the top's M7 straps into a
@@ -338,17 +341,17 @@ partition's rails.
    * - ``wce_top``
      - 1.5%
      - 1.125% (7.87 mV)
-     - 1.288% (9.01 mV)
-     - ``route_15``
+     - 1.130% (7.91 mV)
+     - ``route_16``
    * - ``wce_link``
      - 0.5%
-     - 0.256% (1.79 mV)
+     - 0.257% (1.80 mV)
      - 0.236% (1.65 mV)
-     - ``route_7``
+     - ``route_8``
    * - sum
      - 2%
-     - 1.381%
-     - 1.524%
+     - 1.382%
+     - 1.366%
      -
 
 The chip grid must hold its own drop at the M7 straps within what the chip
@@ -365,11 +368,11 @@ Routing layers
      - supply
      - left to the level above
    * - ``wce_link``
-     - M2 to M6 (M6 0.95 mm of 80.4 mm, ``route_7``)
+     - M2 to M6 (M6 0.89 mm of 80.4 mm, ``route_8``)
      - M1 and M2 rails, M5 and M6 straps, pins on M6
      - M7 and up
    * - ``wce_top``
-     - M2 to M7 (M7 12.6 mm of 467.5 mm, ``route_15``)
+     - M2 to M7 (M7 11.6 mm of 460.6 mm, ``route_16``)
      - M7 straps, M5 straps over the register files
      - M8 and up
 
@@ -379,7 +382,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final
 databases into ``build/handoff``. The level build folders and the run names
 are make variables (``TOP_BUILD``, ``LINK_BUILD``, ``HANDOFF_TOP_RUN``,
-``HANDOFF_LINK_RUN``), so the same target serves the top's new run. The
+``HANDOFF_LINK_RUN``), so the same target serves any pair of runs. The
 standalone constraints, the PHY black box and the pin-order table are also
 copied to ``handoff/`` in the repository.
 
@@ -424,19 +427,20 @@ register arrival carries that arrival as a figure: added to an input's
 budget and taken from an output's. For the partition's generated module
 clock only the part after its definition point is written, because an STA
 adds the part before it to the port delays itself. Read with the
-partition's netlist and SPEF in OpenSTA, ``full_rate`` at SS gives +39.6 ps
-of setup, as in the partition's sign-off (``route_7``).
+partition's netlist and SPEF in OpenSTA, ``full_rate`` at SS gave +39.6 ps
+of setup, as in the partition's sign-off (``route_7``). That reading has not
+been repeated on ``route_8``, whose sign-off gives +39.4 ps.
 
 ``make handoff-check`` reads the top's abstract and Liberty back into
 OpenROAD and OpenSTA, checks their pins against the netlist, times every
 port from the standalone constraints and compares the slack with sign-off
-(``runs/handoff_route_15.txt``). On ``route_15`` every pin matches, M1 to M7
+(``runs/handoff_route_16.txt``). On ``route_16`` every pin matches, M1 to M7
 are obstructed over the whole outline, and the PHY ports time within
 0.1 ps of sign-off in both functional modes. The view and sign-off differ
-by up to 52.9 ps on the ``core_clk`` ports (``db_credit``, SS), because the
+by up to 52.5 ps on the ``core_clk`` ports (``db_credit``, SS), because the
 view's arcs fold the block's paths and trees without the 5% derate. In
 ``scan_shift`` the view is optimistic at the inputs: hold at ``scan_in`` by
-up to 65.4 ps and at ``mN_rx_data`` by up to 51.3 ps at SS, so a user of the
+up to 63.2 ps and at ``mN_rx_data`` by up to 52.4 ps at SS, so a user of the
 view should keep that margin at those ports in shift. The Liberty views list
 ``VDD`` and ``VSS`` as plain inputs without timing, as
 ``write_timing_model`` writes them.
@@ -444,11 +448,12 @@ view should keep that margin at those ports in shift. The Liberty views list
 Open items
 ----------
 
-- The top is not signed off: ``SIGNOFF OPEN`` in ``route_15`` on the
-  ``parasitics`` check (596 PHY nets, whose ports lie on the partitions'
-  own pins, have no top-level wire) and the ``port_buffers`` item (607 PHY
-  inputs meet their buffers inside the partitions).
-- The top's utilization is 47.50% against 53% (``route_15``), and its die
+- The top is not signed off. Sign-off of ``route_16`` is ``SIGNOFF OPEN``
+  on the ``parasitics`` check (596 PHY nets, whose ports lie on the
+  partitions' own pins, have no top-level wire) and the ``port_buffers``
+  item (607 PHY inputs meet their buffers inside the partitions), two rows
+  of the tool that ``route_15`` had as well, and on the die-area goal below.
+- The top's utilization is 47.33% against 53% (``route_16``), and its die
   of 43,074 um2 is over the goal of 39,000 um2. The outline at 53% could not
   be routed (plan, Outline at 53%).
 - A module whose word clock runs at ``core_clk``'s own rate while slower
@@ -457,15 +462,17 @@ Open items
   seed 16), because the merge reads a FIFO at most every fourth cycle. The
   fix is in the plan (Testbench misses), and a word clock faster than
   ``core_clk`` is outside the block's tolerance.
+- Hold in ``scan_shift`` is met by +0.4 ps at FF (``scan_in[13]`` into
+  ``u_link3/scan_in[1]``, ``route_16``), under the 5 ps that the ECO keeps.
+  The flow's closing hold ECO now judges shift as well as function, but no
+  finished run has used it yet.
 - The register files are timed and powered from a typical-only view, so
-  the top's setup of +61.9 ps at SS and its power are estimates
-  (``route_15``).
+  the top's setup of +82.5 ps at SS and its power are estimates
+  (``route_16``).
 - The hand-off Liberty of the top is optimistic against sign-off at the
-  inputs in ``scan_shift`` (65.4 ps of hold at ``scan_in``, SS,
-  ``route_15``), and the bounds with ``-ignore_clock_latency`` (resets,
+  inputs in ``scan_shift`` (63.2 ps of hold at ``scan_in``, SS,
+  ``route_16``), and the bounds with ``-ignore_clock_latency`` (resets,
   ``rate_half``, ``scan_out`` in function) cannot be timed on it without the
   block's tree.
-- The top's outline, pins on the north edge, supply straps, IR drop,
-  power and ``core_clk`` figures come from ``route_15`` and are to be
-  refreshed from the run on the new outline, with ``make handoff`` and
-  ``make handoff-check`` on its databases and sign-off.
+- The release 1.0 rebuild of both levels, with its sign-off, has not been
+  run.
