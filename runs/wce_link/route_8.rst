@@ -26,7 +26,7 @@ into play. Sign-off::
      - ``route_7``
      - ``route_8``
    * - setup, SS
-     - +39.4 ps
+     - +39.6 ps
      - +39.4 ps
    * - hold, FF
      - +6.7 ps
