@@ -55,10 +55,10 @@ could not be routed (`runs/wce_top/outline_53.rst`).
 | top utilization, every level's cells | 53% | 47.33% | own script, `route_16` (open); best trial of the 53% outline left 2,578 global-route overflows |
 | channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, `route_16` |
 | SLVT share | at most 32% of cells | 8.25% partition; 8.60% both levels (8,872 of 103,153 cells) | own script, `route_7`, `route_16` |
-| rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,253 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` on `route_7` (the routed netlist that `route_8` keeps), commit 6a0508e |
+| rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,253 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` on partition run `route_7` (not repeated on `route_8`), commit 6a0508e |
 | word clocks at 0 to -200 ppm, full load | no refusal, at least 990 flits per 1,000 cycles | seeds 13 to 15: no refusal, 999 to 1,000; seed 16: 3 refusals in 200,000 cycles, lowest window 998 (open) | `make bench-ppm` |
 | each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist | `make bench`, `make bench-netlist` on `route_7` |
-| scan shift | every chain shifts | 4 chains of the partition's final netlist; 20 chains of the top's final netlist | scan-shift scripts, `route_7`, `route_16` |
+| scan shift | every chain shifts | 4 chains of the partition's final netlist (`route_7`, not repeated on `route_8`); 20 chains of the top's final netlist (`route_16`) | scan-shift scripts |
 | hand-off views | the top's views time its ports as sign-off does | every pin of the abstract and Liberty matches the netlist; functional ports within 52.5 ps of sign-off, shift within 101.8 ps (tolerances 60 and 120 ps) | `make handoff-check`, `route_16` and `route_8` |
 
 Figures that time or power a register file rest on the kit's typical-only
