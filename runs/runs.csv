@@ -90,3 +90,6 @@ wce_top,route_16,eco,full_rate,0.0,0.0,5.2,0,0,29381.6,25127,c9b915d
 wce_top,route_16,hold_eco,full_rate,,,7.1,0,0,29381.6,25127,c9b915d
 wce_top,route_16,signoff,full_rate,0.0,0.0,7.1,0,0,3658.9,,c9b915d
 wce_top,route_16,signoff,scan_shift,0.0,0.0,0.4,0,0,3658.9,,c9b915d
+wce_top,route_17,hold_eco,scan_shift,,,28.7,0,0,29381.6,25127,ec020e3
+wce_top,route_17,signoff,full_rate,0.0,0.0,7.1,0,0,3658.9,,ec020e3
+wce_top,route_17,signoff,scan_shift,0.0,0.0,0.4,0,0,3658.9,,ec020e3

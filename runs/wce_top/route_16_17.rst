@@ -1,5 +1,5 @@
-wce_top run route_16: the route_15 stack on the shared ECO, with a closing hold ECO
-===================================================================================
+wce_top runs route_16 and route_17: the route_15 stack on the shared ECO, with a closing hold ECO
+================================================================================================
 
 ``route_16`` builds the top again from synthesis on the stack of
 ``route_15`` (360.936 x 119.34 um), since the outline at 53% could not be
@@ -55,6 +55,35 @@ fresh extraction, and each puts delay cells on the load pins under 5 ps at
 FF and routes only the nets that changed. A round that adds nothing in
 either mode ends the stage.
 
-No finished run has used this change yet. Sign-off, flat timing and the
-trees of ``route_16`` are recorded in ``flat_timing_route_16.txt`` and
-``clock_trees_route_16.txt``.
+route_17
+--------
+
+``route_17`` is the same top with that closing ECO (commit ec020e3). The
+shared ECO round had changed after ``route_16``'s global route had started,
+and that stage reads the file, so ``make`` ran every stage from ``5_1``
+again. At a fixed thread count the stages repeat exactly: ``5_1`` to ``5_3``
+gave the figures of ``route_16``, and the closing ECO found::
+
+    hold ECO: round 1, function: 7.1 ps at FF, 0 delay cells
+    hold ECO: round 1, shift: 28.7 ps at FF, 0 delay cells
+
+so it added nothing, the final database and GDS came out as those of
+``route_16`` (the GDS stage kept its output, its inputs being unchanged),
+and sign-off read exactly what it had read for ``route_16``: hold +7.1 ps
+in function and +0.4 ps in ``scan_shift`` at FF, ``scan_in[13]`` to
+``u_link3/scan_in[1]``.
+
+The closing ECO's shift session had read that path at +28.7 ps or more.
+The shift constraints count the scan ports from ``at_mean_arrival
+scan_clk``, which picks its reference register over every loaded corner,
+and the session loaded SS and FF where sign-off times FF alone. A trial of
+the closing ECO stage with the shift session at FF alone, on the ECO
+database of ``route_17``, still read +29.1 ps at FF, so the loaded corners
+are not the cause. The cause of the 28.7 ps between the flow's shift view
+of the scan ports and sign-off's was not found in this run, and the flow
+keeps the two-corner session. Until it is, the closing ECO cannot mend the
+shift paths at the scan inputs, and the +0.4 ps stands.
+
+Sign-off, flat timing and the trees are recorded in
+``flat_timing_route_16.txt`` and ``clock_trees_route_16.txt``; they hold for
+``route_17``, whose databases are those of ``route_16``.

@@ -44,7 +44,7 @@ could not be routed (`runs/wce_top/outline_53.rst`).
 | top global route | no overflow | 0 | top run `route_16` |
 | top detailed route | no violation, no open net | 0 violations after the functional ECO's route, no open net in sign-off | top run `route_16` |
 | top setup, functional modes, SS | no negative slack | +82.5 ps | top sign-off `route_16` (estimate: register-file paths) |
-| top hold, every mode and corner | no negative slack | +0.4 ps (FF, `scan_shift`, `scan_in[13]` into `u_link3`); +7.1 ps (FF) in the functional modes, the figure that the closing ECO's own extraction read | top sign-off `route_16` |
+| top hold, every mode and corner | no negative slack | +0.4 ps (FF, `scan_shift`, `scan_in[13]` into `u_link3`); +7.1 ps (FF) in the functional modes, the figure that the closing ECO's own extraction read | top sign-off `route_16` and `route_17` |
 | top slew and capacitance | Liberty limit 320 ps | 302.5 ps worst (SS), no pin over; clock pins 47.2 ps at TT against 60 ps | top sign-off `route_16` |
 | IR drop, top | at most 1.5% | 1.13% (VSS), 1.13% (VDD) | top sign-off `route_16` |
 | top power | (reported) | 177.1 mW (TT, workload, the four partitions and 158.4 mW of register files included) | top sign-off `route_16` (estimate) |
@@ -68,11 +68,11 @@ SRAM view with a 10% derate, so they are estimates.
 
 The partition's figures come from its run `route_8` (flow of commit
 d36c61d, from its hold ECO stage on the routed database of `route_7`); the
-top's from its run `route_16` (flow of commit c9b915d), recorded in
-`runs/runs.csv`, `runs/signoff.csv` and the records beside them
-(`runs/wce_top/route_16.rst`). Commit ec020e3 makes the closing hold ECO
-judge shift as well as function, after `route_16` found +0.4 ps in shift;
-no finished run has used it yet.
+top's from its run `route_16` (flow of commit c9b915d) and its repeat
+`route_17` (flow of commit ec020e3, whose closing hold ECO judges shift as
+well as function), which gave the same databases and the same sign-off,
+recorded in `runs/runs.csv`, `runs/signoff.csv` and the records beside them
+(`runs/wce_top/route_16_17.rst`).
 `.ci/run` passed on a clean clone of commit f9385a5 (473 s).
 
 Closed:
@@ -115,9 +115,11 @@ figures):
   `core_clk`'s rate is refused now and then when slower modules slide past
   it (`make bench-ppm`, seed 16, 3 refusals in 200,000 cycles). The plan
   gives the RTL fix, which needs both levels rebuilt.
-- The shift hold margin of `route_16` is +0.4 ps at FF, because its
-  closing ECO judged function alone; the flow now judges both modes there
-  (commit ec020e3), and no finished run shows its figure yet.
+- The shift hold margin is +0.4 ps at FF in sign-off (`scan_in[13]` into
+  `u_link3`). The closing hold ECO judges shift too, but its own session
+  reads the scan-input paths about 28.7 ps higher than sign-off (+29.1 ps
+  with FF alone loaded), for a cause not yet found, so it does not mend
+  them.
 - The closing hold ECO routes only the changed nets first. In a trial on
   the routed top of `route_15` that route did not converge (shorts between
   a scan-enable net and its neighbours after four passes), and the round
