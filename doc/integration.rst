@@ -463,9 +463,12 @@ Open items
   fix is in the plan (Testbench misses), and a word clock faster than
   ``core_clk`` is outside the block's tolerance.
 - Hold in ``scan_shift`` is met by +0.4 ps at FF (``scan_in[13]`` into
-  ``u_link3/scan_in[1]``, ``route_16``), under the 5 ps that the ECO keeps.
-  The flow's closing hold ECO now judges shift as well as function, but no
-  finished run has used it yet.
+  ``u_link3/scan_in[1]``, ``route_16`` and ``route_17``), under the 5 ps
+  that the ECO keeps. The flow's closing hold ECO judges shift as well as
+  function, but its session reads the scan-input paths about 28.7 ps
+  higher than sign-off, for a cause not yet found, so it does not mend
+  them. A tester that drives ``scan_in`` later than the budget's minimum
+  of 0 ps after ``scan_clk`` keeps that margin.
 - The register files are timed and powered from a typical-only view, so
   the top's setup of +82.5 ps at SS and its power are estimates
   (``route_16``).
