@@ -465,9 +465,9 @@ Open items
 - Hold in ``scan_shift`` is met by +0.4 ps at FF (``scan_in[13]`` into
   ``u_link3/scan_in[1]``, ``route_16`` and ``route_17``), under the 5 ps
   that the ECO keeps. The flow's closing hold ECO judges shift as well as
-  function, but its session reads the scan-input paths about 28.7 ps
-  higher than sign-off, for a cause not yet found, so it does not mend
-  them. A tester that drives ``scan_in`` later than the budget's minimum
+  function, but the scan ports' input delay counts from the register that
+  ``at_mean_arrival`` picks, and its session picked one 17.3 ps later than
+  sign-off did, so it does not mend them. A tester that drives ``scan_in`` later than the budget's minimum
   of 0 ps after ``scan_clk`` keeps that margin.
 - The register files are timed and powered from a typical-only view, so
   the top's setup of +82.5 ps at SS and its power are estimates

@@ -74,15 +74,31 @@ in function and +0.4 ps in ``scan_shift`` at FF, ``scan_in[13]`` to
 ``u_link3/scan_in[1]``.
 
 The closing ECO's shift session had read that path at +28.7 ps or more.
-The shift constraints count the scan ports from ``at_mean_arrival
-scan_clk``, which picks its reference register over every loaded corner,
-and the session loaded SS and FF where sign-off times FF alone. A trial of
-the closing ECO stage with the shift session at FF alone, on the ECO
-database of ``route_17``, still read +29.1 ps at FF, so the loaded corners
-are not the cause. The cause of the 28.7 ps between the flow's shift view
-of the scan ports and sign-off's was not found in this run, and the flow
-keeps the two-corner session. Until it is, the closing ECO cannot mend the
-shift paths at the scan inputs, and the +0.4 ps stands.
+The shift constraints give the scan ports their input delay from the
+register that ``at_mean_arrival scan_clk`` picks as nearest the mean clock
+arrival, and the two sessions picked different registers. Timed at FF
+alone on the ECO database of ``route_17`` with the flow's extraction::
+
+    292.4489 ^ gen_boundary[0].u_boundary.crc_errors_gray[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+    312.6140 v u_link3/scan_in[1] (wce_link)
+    294.8858   data required time
+     17.7282   slack (MET)
+
+and in sign-off::
+
+    0.2751 ^ u_coalescer.db_data[315]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.2953 v u_link3/scan_in[1] (wce_link)
+    0.2949   data required time
+    0.0004   slack (MET)
+
+The partition's clock and its hold time at the pin agree to 0.1 ps; the
+reference registers stand 17.3 ps apart, and loading FF alone in the ECO's
+shift session, tried on that database, still left it on the other
+register (its worst shift hold read +29.1 ps). Which registers the two
+sessions average over was not traced. The fix that it calls for is a scan
+port budget counted from a reference that does not depend on the session,
+which changes the constraints and so every stage of both flows; it was not
+made in this run, and the +0.4 ps stands.
 
 Sign-off, flat timing and the trees are recorded in
 ``flat_timing_route_16.txt`` and ``clock_trees_route_16.txt``; they hold for

@@ -116,10 +116,12 @@ figures):
   it (`make bench-ppm`, seed 16, 3 refusals in 200,000 cycles). The plan
   gives the RTL fix, which needs both levels rebuilt.
 - The shift hold margin is +0.4 ps at FF in sign-off (`scan_in[13]` into
-  `u_link3`). The closing hold ECO judges shift too, but its own session
-  reads the scan-input paths about 28.7 ps higher than sign-off (+29.1 ps
-  with FF alone loaded), for a cause not yet found, so it does not mend
-  them.
+  `u_link3`). The closing hold ECO judges shift too, but the scan ports'
+  input delay counts from the register that `at_mean_arrival` picks, and
+  the ECO's session picked one 17.3 ps later than sign-off did, so it read
+  that path at +17.7 ps and mended nothing. A scan-port budget with a
+  reference that does not depend on the session would fix it; it changes
+  the constraints of both levels and was not made.
 - The closing hold ECO routes only the changed nets first. In a trial on
   the routed top of `route_15` that route did not converge (shorts between
   a scan-enable net and its neighbours after four passes), and the round
