@@ -73,7 +73,7 @@ top's from its run `route_16` (flow of commit c9b915d) and its repeat
 well as function), which gave the same databases and the same sign-off,
 recorded in `runs/runs.csv`, `runs/signoff.csv` and the records beside them
 (`runs/wce_top/route_16_17.rst`).
-`.ci/run` passed on a clean clone of commit 7a972a2 (389 s).
+`.ci/run` passed on a clean clone of commit 29d4c39 (421 s).
 
 Closed:
 
