@@ -1,19 +1,25 @@
 # HOLD AND ECO ROUNDS OF BOTH LEVELS
 
 # EXTRACTED SESSION
-# Opens a routed database with SS and FF, reads an SDC with the tree built,
-# extracts the database in a session of its own (extract.tcl) and reads the
-# extraction at both corners. The kit has one set of extraction rules, so
-# each corner reads the same file.
+# Opens a routed database with SS and FF, extracts it in a session of its
+# own (extract.tcl), reads the extraction at both corners and then the SDC
+# with the tree built. The kit has one set of extraction rules, so each
+# corner reads the same file. The SDC comes after the parasitics, as in
+# sign-off, because at_mean_arrival picks its reference register from the
+# clock arrivals at the time the SDC is read: read ahead of the SPEF, it
+# picked a scan_clk register 17.3 ps later than sign-off's on the database
+# of run route_17, and the shift ECO read the worst shift hold path at
+# +17.7 ps where sign-off read +0.4 ps. Read after it, the same session
+# read +0.8 ps on that path.
 proc open_extracted {odb sdc spef} {
     open_design $odb {SS FF}
     set ::clock_tree_built 1
-    read_sdc $sdc
     exec env ECO_ODB=$odb ECO_SPEF=$spef \
         openroad -exit -no_init -no_splash flow/eco/extract.tcl >@ stdout 2>@ stderr
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
+    read_sdc $sdc
     report_worst_slack -min
     report_worst_slack -max
 }

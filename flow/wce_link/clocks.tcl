@@ -7,18 +7,24 @@ open_design $build_dir/$stage.odb $corner
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
-read_sdc [file dirname $::env(FLOW_SDC)]/$mode.sdc
 
 # PARASITICS
 # Routed stages read the extracted SPEF, earlier ones the router's or the
-# placer's estimate.
+# placer's estimate. The SPEF is read ahead of the SDC, as in sign-off, so
+# that at_mean_arrival picks its reference registers from the extracted
+# clock arrivals; estimates need the SDC's clocks first, for the clock wires.
+set sdc [file dirname $::env(FLOW_SDC)]/$mode.sdc
 set spef $build_dir/final.spef
 if {[string match final* $stage] && [file exists $spef]} {
   read_spef $spef
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
+  read_sdc $sdc
 } else {
-  estimate_parasitics -placement
+  read_sdc $sdc
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # INSERTION AND SKEW

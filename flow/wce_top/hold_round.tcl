@@ -6,12 +6,21 @@ set mode $::env(ECO_MODE)
 open_extracted $::env(ECO_INPUT) $::env(ECO_SDC) $build_dir/5_4_hold_${mode}_$round.spef
 source [file dirname [info script]]/phy_hold.tcl
 
+# The worst hold slack at FF over every path group: find_timing_paths gives
+# one path a group, in no order of slack, so the first alone can be another
+# group's: on the database of run route_17 a shift session read 29.1 ps so,
+# from the removal check of u_core_reset_sync.stage1, where the scan_clk
+# group's worst path stood at +17.7 ps.
 proc worst_hold {} {
     set paths [find_timing_paths -path_delay min -corner FF -group_path_count 1]
     if {[llength $paths] == 0} {
         error "hold round: no hold path at FF"
     }
-    return [get_property [lindex $paths 0] slack]
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
 }
 set worst [worst_hold]
 set cells 0

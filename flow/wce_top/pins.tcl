@@ -56,12 +56,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Every M5 strap excludes its tracks, whatever its length: the straps end
+# 0.5 um short of the north edge, and a filter on straps that reach the edge
+# excluded none, so a pin's wire could run over a strap's via stack (design
+# review F5).
 set m5 [[ord::get_db_tech] findLayer M5]
 set straps {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire getTechLayer] eq $m5 && [$wire yMax] >= [$die yMax]} {
+            if {[$wire getTechLayer] eq $m5} {
                 lappend straps [list [$wire xMin] [$wire xMax]]
             }
         }

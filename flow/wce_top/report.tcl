@@ -21,13 +21,19 @@ if {$stage ne "3_3_detail_place"} {
     set_wire_rc -clock -layer M5
     set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 }
-read_sdc constraints/wce_top/$mode.sdc
+# The extracted SPEF is read ahead of the SDC, as in sign-off, so that
+# at_mean_arrival picks its reference registers from the extracted clock
+# arrivals. Estimates need the SDC's clocks first, for the clock wires.
 if {$stage eq "final"} {
     read_spef $build_dir/final.spef
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
+    read_sdc constraints/wce_top/$mode.sdc
 } else {
-    estimate_parasitics -placement
+    read_sdc constraints/wce_top/$mode.sdc
+    if {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 set reports $build_dir/reports
