@@ -9,7 +9,7 @@ source flow/wce_top/session.tcl
 # at +0.4 ps at FF after it. Each round here extracts the routed database
 # again in a session of its own, once with the functional constraints and
 # once with the shift constraints, gives every load pin under the margin at
-# FF a delay cell, and routes only the nets that changed. A round that finds
+# FF a delay cell, and routes every signal net again (hold_round.tcl). A round that finds
 # nothing to mend in either mode confirms the margin on the extraction after
 # the last route, and its input is the result. The flow aims at 5 ps at FF
 # on its own extraction, which reads the same rule file as sign-off, corner

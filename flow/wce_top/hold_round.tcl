@@ -28,8 +28,16 @@ if {$worst < $::env(ECO_MARGIN)} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     set before [llength [[ord::get_db_block] getInsts]]
+    # Every signal net is routed again from its guides, as in the functional
+    # ECO, whose route converged without violation in every run. A route of
+    # the changed nets alone did not converge on this top: on the database
+    # of run route_17, with two delay cells of the shift session, its first
+    # pass left 44 shorts and spacing violations (scan_in[4] and scan_in[13]
+    # against their neighbours on M2 to M6), and the later passes, which give
+    # the router more nets but keep the wires of the nets it had, left the
+    # same 44 until the round stopped with an error after six routes.
     eco_round {} hold_last_${mode}_$round FF $::env(ECO_MARGIN) 10 2 \
-        $build_dir/reports/5_4_hold_${mode}_${round}_drc.rpt changed
+        $build_dir/reports/5_4_hold_${mode}_${round}_drc.rpt signal
     set cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
     check_placement
     connect_supplies
