@@ -230,7 +230,7 @@ shown, and no requirement was eased. Each row names the testbench run
        wire could run over a strap's via stack.
      - low
      - Every M5 strap excludes its tracks, whatever its length, in the
-       trials' pin stage. The pin stage of the built top, which keeps the
-       stack of ``route_15``, still has the older filter.
-     - open for the built top, whose north pins routed without violation in
-       ``route_15``
+       trials' pin stage and, from release 1.0, in the pin stage of the
+       built top, which keeps the stack of ``route_15``.
+     - the north pins of release 1.0 (run ``release_1.0``) on tracks that no
+       strap covers, routed without violation

@@ -11,13 +11,15 @@ and the test ports on the west and east edges.
 This note gives what the chip needs from the block and what the block needs
 from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
-plan". Figures come from the top run ``route_16`` and the partition run
-``route_8``, and each names its run. ``route_16`` keeps the outline of
-``route_15`` (360.936 x 119.34 um, 43,074 um2) at 47.33% utilization,
-because the outline at 53% could not be routed (plan, Outline at 53%).
-``route_8`` repeated the partition's hold ECO on the routed database of
-``route_7``. Figures that time or power a register file rest on the kit's
-typical-only SRAM view and are estimates.
+plan". It describes release 1.0, whose views come from the release rebuild
+``release_1.0`` of both levels (``runs/release_1.0.rst``). Figures come from
+that run unless a figure names another: the partition's equal those of its
+run ``route_8``, and some of the top's are still those of ``route_16``, the
+same stack with the earlier closing ECO, where the figure says so. The top
+keeps the outline of ``route_15`` (360.936 x 119.34 um, 43,074 um2) at
+47.31% utilization, because the outline at 53% could not be routed (plan,
+Outline at 53%). Figures that time or power a register file rest on the
+kit's typical-only SRAM view and are estimates.
 
 Instantiation
 -------------
@@ -31,7 +33,7 @@ outline and pins.
 
    * - edge
      - ports
-     - pins (``route_16``)
+     - pins (``release_1.0``)
    * - south
      - ``mN_phy_full_clk``, ``mN_phy_half_clk``, ``mN_phy_rst_n``,
        ``mN_rate_half``, ``mN_rx_data[127:0]``, ``mN_rx_valid``,
@@ -41,7 +43,8 @@ outline and pins.
    * - north
      - ``core_clk``, ``core_rst_n``, ``db_credit``, ``db_valid``,
        ``db_data[511:0]``, ``db_header[63:0]``, ``status[63:0]``
-     - 644 pins on M5 at the top edge, from x = 80.3 to 280.8 um
+     - 644 pins on M5 at the top edge, from x = 80.4 to 280.8 um, on tracks
+       that no M5 strap covers
    * - west and east
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
        ``scan_out[19:0]``
@@ -57,7 +60,7 @@ The floor around the block must give the following:
   PHY budgets below apply at the block's pins, so any chip-level wire or
   repeater on a PHY net is the PHY's share.
 - The queue manager faces the north edge, and ``core_clk`` arrives at the
-  middle of that edge (x = 180.7 um in ``route_16``).
+  middle of that edge (x = 180.6 um in ``release_1.0``).
 - The chip grid lands on the block's M7 straps from M8. The block draws its
   current through them alone.
 - Chip routing over the block uses M8 and above. The abstract obstructs M1
@@ -136,8 +139,8 @@ the request through two falling-edge flops of each leg, so one leg stops
 before the other starts and no pulse at the switch output is shorter than a
 high phase of the running leg. The rate-switch run measured 499 ps as the
 shortest pulse, with 5,253 flits sent and released and none lost or
-duplicated (``make rate-switch-netlist`` on ``route_7``, not yet repeated on
-the netlist of ``route_8``).
+duplicated (``make rate-switch-netlist`` on the partition netlist of
+``release_1.0``, as on ``route_7`` before it).
 
 Link training drives the switch in this order:
 
@@ -272,11 +275,12 @@ insertion for the budgets to hold. ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
-Sign-off of ``route_16`` met every port budget in every mode. The worst
-output slack was +205.5 ps for setup (``db_valid``, SS) and +38.3 ps for
-hold (``db_data[469]``, FF). Flat timing of both levels gave +17.4 ps of
-hold at the PHY receive inputs (FF, ``scan_shift``) and +34.9 ps at the
-sideband outputs (FF, ``half_rate``).
+Sign-off of ``release_1.0`` met every port budget in every mode, as did
+that of ``route_16``, whose worst output slack was +205.5 ps for setup
+(``db_valid``, SS) and +38.3 ps for hold (``db_data[469]``, FF). Flat timing
+of both levels in ``release_1.0`` gave +11.9 ps of hold at the PHY receive
+inputs (FF, ``scan_shift``) and +32.7 ps at the sideband outputs (FF,
+``scan_shift``).
 
 Credits and doorbell beats
 --------------------------
@@ -323,8 +327,8 @@ modules at full rate.
        set in the top's sign-off configuration, is 2.5 mW
      - top sign-off ``route_16``
    * - ``wce_top`` in all, the four partitions included
-     - 177.1 mW (estimate)
-     - top sign-off ``route_16``
+     - 177.2 mW (estimate)
+     - top sign-off ``release_1.0``
 
 Static IR drop is limited to 2% of each rail for the block, and the drops
 of the two levels add along the path from the top's M7 straps into a
@@ -372,7 +376,7 @@ Routing layers
      - M1 and M2 rails, M5 and M6 straps, pins on M6
      - M7 and up
    * - ``wce_top``
-     - M2 to M7 (M7 11.6 mm of 460.6 mm, ``route_16``)
+     - M2 to M7 (M7 9.7 mm of 455.3 mm, ``release_1.0``)
      - M7 straps, M5 straps over the register files
      - M8 and up
 
@@ -434,13 +438,16 @@ been repeated on ``route_8``, whose sign-off gives +39.4 ps.
 ``make handoff-check`` reads the top's abstract and Liberty back into
 OpenROAD and OpenSTA, checks their pins against the netlist, times every
 port from the standalone constraints and compares the slack with sign-off
-(``runs/handoff_route_16.txt``). On ``route_16`` every pin matches, M1 to M7
-are obstructed over the whole outline, and the PHY ports time within
-0.1 ps of sign-off in both functional modes. The view and sign-off differ
-by up to 52.5 ps on the ``core_clk`` ports (``db_credit``, SS), because the
-view's arcs fold the block's paths and trees without the 5% derate. In
-``scan_shift`` the view is optimistic at the inputs: hold at ``scan_in`` by
-up to 63.2 ps and at ``mN_rx_data`` by up to 52.4 ps at SS, so a user of the
+(``runs/handoff_release_1.0.txt``). On ``release_1.0`` every pin matches,
+M1 to M7 are obstructed over the whole outline, and the ports time within
+52.9 ps of sign-off in the functional modes (``db_credit``, SS, because the
+view's arcs fold the block's paths and trees without the 5% derate) and
+within 107.7 ps in ``scan_shift`` (``core_rst_n``, SS). On ``route_16``
+(``runs/handoff_route_16.txt``) the PHY ports timed within 0.1 ps of
+sign-off in both functional modes, and in ``scan_shift`` the view was
+optimistic at the inputs: hold at ``scan_in`` by up to 63.2 ps and at
+``mN_rx_data`` by up to 52.4 ps at SS; those port-by-port readings were not
+repeated on ``release_1.0``, so a user of the
 view should keep that margin at those ports in shift. The Liberty views list
 ``VDD`` and ``VSS`` as plain inputs without timing, as
 ``write_timing_model`` writes them.
@@ -448,34 +455,25 @@ view should keep that margin at those ports in shift. The Liberty views list
 Open items
 ----------
 
-- The top is not signed off. Sign-off of ``route_16`` is ``SIGNOFF OPEN``
+- The top is not signed off. Sign-off of ``release_1.0`` is ``SIGNOFF OPEN``
   on the ``parasitics`` check (596 PHY nets, whose ports lie on the
   partitions' own pins, have no top-level wire) and the ``port_buffers``
-  item (607 PHY inputs meet their buffers inside the partitions), two rows
-  of the tool that ``route_15`` had as well, and on the die-area goal below.
-- The top's utilization is 47.33% against 53% (``route_16``), and its die
-  of 43,074 um2 is over the goal of 39,000 um2. The outline at 53% could not
-  be routed (plan, Outline at 53%).
+  item (604 PHY inputs meet their buffers inside the partitions), two rows
+  of the tool that ``route_15`` and ``route_16`` had as well, and on the
+  die-area goal below.
+- The top's utilization is 47.31% against 53% (``release_1.0``), and its
+  die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
+  could not be routed (plan, Outline at 53%).
 - A module whose word clock runs at ``core_clk``'s own rate while slower
   modules slide past it is refused for a full FIFO now and then: 3 times
   in 200,000 core cycles at 0, -50, -100 and -200 ppm (``make bench-ppm``,
   seed 16), because the merge reads a FIFO at most every fourth cycle. The
   fix is in the plan (Testbench misses), and a word clock faster than
   ``core_clk`` is outside the block's tolerance.
-- Hold in ``scan_shift`` is met by +0.4 ps at FF (``scan_in[13]`` into
-  ``u_link3/scan_in[1]``, ``route_16`` and ``route_17``), under the 5 ps
-  that the ECO keeps. The flow's closing hold ECO judges shift as well as
-  function, but the scan ports' input delay counts from the register that
-  ``at_mean_arrival`` picks, and its session picked one 17.3 ps later than
-  sign-off did, so it does not mend them. A tester that drives ``scan_in`` later than the budget's minimum
-  of 0 ps after ``scan_clk`` keeps that margin.
 - The register files are timed and powered from a typical-only view, so
-  the top's setup of +82.5 ps at SS and its power are estimates
-  (``route_16``).
+  the top's setup of +85.1 ps at SS and its power are estimates
+  (``release_1.0``).
 - The hand-off Liberty of the top is optimistic against sign-off at the
-  inputs in ``scan_shift`` (63.2 ps of hold at ``scan_in``, SS,
-  ``route_16``), and the bounds with ``-ignore_clock_latency`` (resets,
-  ``rate_half``, ``scan_out`` in function) cannot be timed on it without the
-  block's tree.
-- The release 1.0 rebuild of both levels, with its sign-off, has not been
-  run.
+  inputs in ``scan_shift`` (63.2 ps of hold at ``scan_in``, SS, read on ``route_16``), and the bounds with
+  ``-ignore_clock_latency`` (resets, ``rate_half``, ``scan_out`` in
+  function) cannot be timed on it without the block's tree.

@@ -93,3 +93,12 @@ wce_top,route_16,signoff,scan_shift,0.0,0.0,0.4,0,0,3658.9,,c9b915d
 wce_top,route_17,hold_eco,scan_shift,,,28.7,0,0,29381.6,25127,ec020e3
 wce_top,route_17,signoff,full_rate,0.0,0.0,7.1,0,0,3658.9,,ec020e3
 wce_top,route_17,signoff,scan_shift,0.0,0.0,0.4,0,0,3658.9,,ec020e3
+wce_link,release_1.0,signoff,full_rate,0.0,0.0,6.5,0,0,3086.5,19511,9cf742b
+wce_top,release_1.0,global_route,full_rate,0.0,0.0,-12.4,0,,29357.7,24899,9cf742b
+wce_top,release_1.0,detail_route,full_rate,,,,0,0,,,9cf742b
+wce_top,release_1.0,shift_eco,scan_shift,0.0,0.0,8.0,0,,29364.6,25013,9cf742b
+wce_top,release_1.0,eco,full_rate,0.0,0.0,5.2,0,0,29369.8,25049,9cf742b
+wce_top,release_1.0,hold_eco,full_rate,,,5.4,0,0,,,785f8e5
+wce_top,release_1.0,hold_eco,scan_shift,,,5.4,0,0,,,785f8e5
+wce_top,release_1.0,signoff,full_rate,0.0,0.0,5.4,0,0,3648.3,25052,2e44b0f
+wce_top,release_1.0,signoff,scan_shift,0.0,0.0,5.4,0,0,3648.3,25052,2e44b0f

@@ -5,14 +5,12 @@ source flow/eco/eco_round.tcl
 # The functional ECO gives every load of a tie net but the nearest a tie
 # cell of its own (split_tie_nets in eco.tcl), and the nearest keeps the
 # original cell wherever that stands. The closing hold ECO routes every
-# signal net again, and in the release rebuild the TIELO that the scan stage
-# had placed at the west edge for the D pin of
-# u_coalescer.place_take_flit[0], 245 um away, came out at 338 ps at SS
-# against the 320 ps slew limit in sign-off (302.5 ps in run route_16 with
-# the same cell). Here every tie cell whose only load is a standard cell more
-# than 10 um away is replaced by a tie cell beside that load, and only those
-# nets are routed again. A tie net carries a constant, so no timing path
-# changes.
+# signal net again, and in the release rebuild the net from a TIELO at the
+# west edge to the D pin of u_coalescer.place_take_flit[0], 245 um away,
+# came out at 338 ps at SS against the 320 ps slew limit in sign-off. Here
+# every tie cell whose only load is a standard cell more than 10 um away is
+# replaced by a tie cell beside that load, and only those nets are routed
+# again. A tie net carries a constant, so no timing path changes.
 open_design $build_dir/5_4_hold_eco.odb SS
 set_routing_layers -signal M2-M7 -clock M4-M7
 

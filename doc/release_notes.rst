@@ -1,0 +1,106 @@
+Magnesite-WCE release notes
+===========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the doorbell write-coalescing and ordering engine
+``wce_top`` with its link partition ``wce_link``, placed four times, in
+ASAP7 at 1.0 GHz, as specified in "Magnesite-WCE plan" and
+"Magnesite-WCE interface".
+
+What it contains
+~~~~~~~~~~~~~~~~
+
+- The RTL of both levels at full size (``WINDOW_SLOTS`` = 256, 14
+  ``fakeregfile_128x64`` macros), frozen at commit 831a49a and unchanged
+  since.
+- The testbench, the Python reference model and the Murphi protocol
+  models.
+- The constraints of both levels for ``full_rate``, ``half_rate`` and
+  ``scan_shift``.
+- The flows of both levels, from synthesis to GDS, with their scan, clock
+  tree, repair and ECO stages; the sign-off configurations and the pending
+  list; the project's own checks.
+- The hand-off scripts, and the generated hand-off constraints of both
+  levels, the PHY black box and the south pin order in ``handoff/``.
+- The plan, the interface, the review table, the integration note and
+  these notes.
+
+The release rebuild
+~~~~~~~~~~~~~~~~~~~
+
+Both levels were built once from a clean clone with an empty build folder,
+four threads in the partition and seven at the top, with ``make signoff
+SIGNOFF_FLAGS=--record``, then ``make handoff HANDOFF_TOP_RUN=release_1.0
+HANDOFF_LINK_RUN=release_1.0`` and ``make handoff-check``: run
+``release_1.0``, recorded in ``runs/release_1.0.rst``. It began at 09:18
+UTC on commit 9cf742b and was resumed twice in the same build folder, each
+time from the stage that a fix changed, every earlier stage kept by its
+content stamp:
+
+- from the top's closing hold ECO, on commit 785f8e5, which routes every
+  signal net again in place of the changed nets alone (that route had not
+  converged in two trials and showed the same pattern here);
+- from a new closing tie ECO, on commit 2e44b0f, after the top's first
+  sign-off failed one slew limit (338 ps against 320 ps on the D pin of
+  ``u_coalescer.place_take_flit[0]``, driven by a tie cell 245 um away).
+
+The partition took 51 minutes from synthesis to its views and 13 minutes
+of sign-off; the top 77 minutes to its functional ECO, 64 minutes of
+closing hold ECO, 15 of tie ECO, 4 to GDS and 12 of sign-off (at 12
+threads), and the own checks and the hand-off followed. Stage times are in
+the run record.
+
+The release commit is the one that carries these notes. Between 2e44b0f
+and it, only documents, run records, the reasons in the pending list, the
+generated hand-off files and one comment of ``flow/wce_top/tie_eco.tcl``
+changed, so a rebuild of the release
+commit reruns the top from its tie ECO stage (its script's content
+changed); stages have repeated exactly at a fixed thread count, but that
+rerun was not made.
+
+Results
+~~~~~~~
+
+- ``wce_link``: ``SIGNOFF PASS``, 27 checks; setup +39.4 ps at SS, hold
+  +6.5 ps at FF, die 5,447.6 um2 within its goal of 5,550 um2, IR drop
+  0.26%, 11.52 mW; utilization 58.88%. Equal to run ``route_8``.
+- ``wce_top``: ``SIGNOFF OPEN``, 26 checks pass; setup +85.1 ps at SS
+  (estimate: register-file paths), hold +5.4 ps at FF in function and in
+  ``scan_shift``, worst slew 317.9 ps against 320 ps, IR drop 1.13%, 177.2 mW
+  (estimate), no routing or DRC violation, LVS clean; die 43,074 um2,
+  utilization 47.31%, SLVT 8.62% of both levels' cells.
+- Targets met: throughput (999 flits per 1,000 cycles), testbench, mutant
+  and coverage bars at both levels, the partition's sign-off, die, utilization
+  and IR share, every timing, slew, clock and IR limit of the top in every
+  mode and corner, flat timing and the routed trees (flat timing +39.1 ps setup and +5.4 ps hold; ``core_clk`` 357.5 ps with 56.6 ps of skew), channels,
+  SLVT share, the rate switch (499 ps against a bound of 499 ps), each reset
+  alone, scan shift (20 chains at the top, 4 in the partition) and the hand-off check (ports within 52.9 ps of sign-off in function and 107.7 ps in shift). The README
+  lists each with its figure.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and reason.
+
+- ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
+  (``tool:``): the 596 PHY nets have no top-level wire, because the block's
+  PHY ports lie on the partitions' own pins, and the checks do not open the
+  partitions (604 PHY inputs meet their buffers inside them). Flat timing of
+  both levels stands in for their timing.
+- ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
+  43,074 um2 against 39,000 um2, 47.31% against 53%. At the outline that
+  53% gives, the east-west tracks between register-file pairs fall about
+  15% short of the nets that cross them; four trials left 35,981 to 2,578
+  global-route overflows.
+- ``bench-ppm``: with word clocks at 0, -50, -100 and -200 ppm, seed 16
+  refuses 3 flits in 200,000 core cycles (lowest window 998 flits per 1,000
+  cycles), because the merge reads a FIFO at most every fourth cycle. The
+  RTL fix is in the plan (Testbench misses) and needs both levels rebuilt.
+
+Not a pending row, but open: the closing hold ECO's route of the changed
+nets alone did not converge on this top, so each of its routes takes every
+signal net (about 30 minutes); and the hand-off Liberty of the top is
+optimistic against sign-off at its inputs in ``scan_shift``
+(``doc/integration.rst``, Open items).

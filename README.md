@@ -12,74 +12,79 @@ contiguous writes to one queue into 512-bit beats. It is built in ASAP7 at
 1.0 GHz as two levels, with the partition hardened once and placed four
 times.
 
-![wce_top routed in run route_16, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
+![wce_top routed in the release rebuild release_1.0, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. **The design
-is not signed off.** The partition `wce_link` is SIGNOFF PASS (run
-`route_8`). The top `wce_top` (run `route_16`) meets every timing, clock,
-slew, routing, DRC, LVS, IR and power item of its sign-off in every mode
-and corner and reads `SIGNOFF OPEN`: open are two `tool:` rows on the PHY
-nets, whose top-level ports lie on the partitions' own pins (`parasitics`
-and `port_buffers`), and the die-area goal. The top's utilization is
-47.33% against 53%: the outline that 53% gives was tried four times and
-could not be routed (`runs/wce_top/outline_53.rst`).
+is not signed off.** Release 1.0 (`doc/release_notes.rst`) was rebuilt once
+from a clean clone (run `release_1.0`). The partition `wce_link` is SIGNOFF
+PASS. The top `wce_top` meets every timing, clock, slew, routing, DRC, LVS,
+IR and power item of its sign-off in every mode and corner and reads
+`SIGNOFF OPEN`: open are two `tool:` rows on the PHY nets, whose top-level
+ports lie on the partitions' own pins (`parasitics` and `port_buffers`),
+and the die-area goal. The top's utilization is 47.31% against 53%: the
+outline that 53% gives was tried four times and could not be routed
+(`runs/wce_top/outline_53.rst`).
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+Every figure is of the release rebuild `release_1.0` (commits in Status)
+unless the row names another run.
+
+| target | limit | measured | run, check |
 |---|---|---|---|
-| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 999 | testbench `+test=workload` in sign-off, top run `route_16` |
-| testbench | every run passes | 12 of 12 sign-off runs on the RTL and on the synthesized netlists of both levels; 18 of 18 in `make bench` with the round-robin tie and the five reset runs | sign-off bench and gatesim, `route_8`, `route_16` |
-| mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, `route_16` |
-| mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants, `route_8` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (top 516 lines, 169 branches; partition 241 and 76) | sign-off coverage, `route_8`, `route_16` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make link-signoff`, partition run `route_8`, commit d36c61d |
-| partition setup, functional modes, SS | no negative slack | +39.4 ps, extracted | partition sign-off `route_8` |
-| partition hold, every mode and corner | no negative slack | +6.5 ps (FF) | partition sign-off `route_8` |
-| partition die area | at most 5,550 um2 | 5,447.6 um2 (90.072 x 60.48 um) | partition sign-off `route_8` |
-| partition utilization | 58% | 58.88% routed (19,511 cells) | own script, `route_7` (unchanged in `route_8`) |
-| module clock insertion and skew | at most 350 ps, 80 ps | 280.5 ps mean arrival (SS), port skew 11.5 ps, partition alone; 287.9 ps and 12.6 ps at the top | partition sign-off `route_8`; `make clock-trees`, `route_16` |
-| IR drop, partition share | at most 0.5% | 0.26% | partition sign-off `route_8` |
-| partition power | (reported) | 11.52 mW (TT, workload) | partition sign-off `route_8` |
-| top global route | no overflow | 0 | top run `route_16` |
-| top detailed route | no violation, no open net | 0 violations after the functional ECO's route, no open net in sign-off | top run `route_16` |
-| top setup, functional modes, SS | no negative slack | +82.5 ps | top sign-off `route_16` (estimate: register-file paths) |
-| top hold, every mode and corner | no negative slack | +0.4 ps (FF, `scan_shift`, `scan_in[13]` into `u_link3`); +7.1 ps (FF) in the functional modes, the figure that the closing ECO's own extraction read | top sign-off `route_16` and `route_17` |
-| top slew and capacitance | Liberty limit 320 ps | 302.5 ps worst (SS), no pin over; clock pins 47.2 ps at TT against 60 ps | top sign-off `route_16` |
-| IR drop, top | at most 1.5% | 1.13% (VSS), 1.13% (VDD) | top sign-off `route_16` |
-| top power | (reported) | 177.1 mW (TT, workload, the four partitions and 158.4 mW of register files included) | top sign-off `route_16` (estimate) |
-| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 360.9 ps, 60.6 ps skew at most over 7,335 sinks (SS, FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF, `route_16` |
-| flat timing over both levels | no negative slack | +39.0 ps setup (SS), +6.2 ps hold (FF) in every mode; PHY rx hold +17.4 ps, sideband hold +34.9 ps; partitions to the top +9.3 ps hold; 4 endpoints without timing in function and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift`, `route_16` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `parasitics` and `electrical` open on their `tool:` rows, `goals` on the die area | `signoff run`, top run `route_16` (open) |
-| top die area | at most 39,000 um2 | 43,074 um2 (360.936 x 119.34 um) | top sign-off `route_16` (open) |
-| top utilization, every level's cells | 53% | 47.33% | own script, `route_16` (open); best trial of the 53% outline left 2,578 global-route overflows |
-| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | own script, `route_16` |
-| SLVT share | at most 32% of cells | 8.25% partition; 8.60% both levels (8,872 of 103,153 cells) | own script, `route_7`, `route_16` |
-| rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,253 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` on partition run `route_7` (not repeated on `route_8`), commit 6a0508e |
-| word clocks at 0 to -200 ppm, full load | no refusal, at least 990 flits per 1,000 cycles | seeds 13 to 15: no refusal, 999 to 1,000; seed 16: 3 refusals in 200,000 cycles, lowest window 998 (open) | `make bench-ppm` |
-| each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist | `make bench`, `make bench-netlist` on `route_7` |
-| scan shift | every chain shifts | 4 chains of the partition's final netlist (`route_7`, not repeated on `route_8`); 20 chains of the top's final netlist (`route_16`) | scan-shift scripts |
-| hand-off views | the top's views time its ports as sign-off does | every pin of the abstract and Liberty matches the netlist; functional ports within 52.5 ps of sign-off, shift within 101.8 ps (tolerances 60 and 120 ps) | `make handoff-check`, `route_16` and `route_8` |
+| throughput, sustained workload | at least 990 flits per 1,000 core cycles | 999 | testbench `+test=workload` in the top's sign-off |
+| testbench | every run passes | 12 of 12 sign-off runs on the RTL and on the synthesized netlists of both levels; 18 of 18 in `make bench` with the round-robin tie and the five reset runs (commit d65093d, RTL unchanged since) | sign-off bench and gatesim of both levels |
+| mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | top sign-off mutants |
+| mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | partition sign-off mutants |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | `make signoff` (partition step) |
+| partition setup, functional modes, SS | no negative slack | +39.4 ps, extracted | partition sign-off |
+| partition hold, every mode and corner | no negative slack | +6.5 ps (FF) | partition sign-off |
+| partition die area | at most 5,550 um2 | 5,447.6 um2 (90.072 x 60.48 um) | partition sign-off |
+| partition utilization | 58% | 58.88% routed (19,511 cells) | `make check-floorplan-link-final` |
+| module clock insertion and skew | at most 350 ps, 80 ps | 280.5 ps mean arrival (SS), port skew 11.5 ps, partition alone; 287.9 ps and 12.6 ps at the top | partition sign-off; `make clock-trees` |
+| IR drop, partition share | at most 0.5% | 0.26% | partition sign-off |
+| partition power | (reported) | 11.52 mW (TT, workload) | partition sign-off |
+| top global route | no overflow | 0 | top stage `5_1_global_route` |
+| top detailed route | no violation, no open net | 0 violations after each ECO route, no open net in sign-off | top stages `5_2` to `5_5`, sign-off `routing` |
+| top setup, functional modes, SS | no negative slack | +85.1 ps | top sign-off (estimate: register-file paths) |
+| top hold, every mode and corner | no negative slack | +5.4 ps (FF) in function and in `scan_shift`; +0.4 ps in `scan_shift` in `route_16` | top sign-off |
+| top slew and capacitance | Liberty limit 320 ps | 317.9 ps worst (SS), no pin over; clock pins 48.4 ps at TT against 60 ps | top sign-off |
+| IR drop, top | at most 1.5% | 1.13% (VSS), 1.13% (VDD) | top sign-off |
+| top power | (reported) | 177.2 mW (TT, workload, the four partitions and 158.4 mW of register files included) | top sign-off (estimate) |
+| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 357.5 ps, 56.6 ps skew at most over 7,335 sinks (SS, FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF |
+| flat timing over both levels | no negative slack | +39.1 ps setup (SS), +5.4 ps hold (FF) in every mode; PHY rx hold +11.9 ps (FF, `scan_shift`), sideband hold +32.7 ps; partitions to the top +8.4 ps hold; 4 endpoints without timing in function and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `parasitics` and `electrical` open on their `tool:` rows, `goals` on the die area | `make signoff` (top step; open) |
+| top die area | at most 39,000 um2 | 43,074 um2 (360.936 x 119.34 um) | top sign-off (open) |
+| top utilization, every level's cells | 53% | 47.31% | `make check-floorplan-top-final` (open); best trial of the 53% outline left 2,578 global-route overflows |
+| channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | `make check-floorplan-top-final` |
+| SLVT share | at most 32% of cells | 8.25% partition; 8.62% both levels (8,888 of 103,096 cells) | `make check-floorplan-link-final`, `make check-floorplan-top-final` |
+| rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,253 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` |
+| word clocks at 0 to -200 ppm, full load | no refusal, at least 990 flits per 1,000 cycles | seeds 13 to 15: no refusal, 999 to 1,000; seed 16: 3 refusals in 200,000 cycles, lowest window 998 (open) | `make bench-ppm`, commit d65093d (RTL unchanged since) |
+| each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist | `make bench` (commit d65093d), `make bench-netlist` |
+| scan shift | every chain shifts | 4 chains of the partition's final netlist, 20 chains of the top's final netlist | `make scan-shift-link-final`, `make scan-shift-top-final` |
+| hand-off views | the top's views time its ports as sign-off does | every pin of the abstract and Liberty matches the netlist; functional ports within 52.9 ps of sign-off, shift within 107.7 ps (tolerances 60 and 120 ps) | `make handoff-check` |
 
 Figures that time or power a register file rest on the kit's typical-only
 SRAM view with a 10% derate, so they are estimates.
 
 ## Status
 
-The partition's figures come from its run `route_8` (flow of commit
-d36c61d, from its hold ECO stage on the routed database of `route_7`); the
-top's from its run `route_16` (flow of commit c9b915d) and its repeat
-`route_17` (flow of commit ec020e3, whose closing hold ECO judges shift as
-well as function), which gave the same databases and the same sign-off,
-recorded in `runs/runs.csv`, `runs/signoff.csv` and the records beside them
-(`runs/wce_top/route_16_17.rst`).
-`.ci/run` passed on a clean clone of commit 29d4c39 (421 s).
+Release 1.0 (`doc/release_notes.rst`). Every figure above comes from the
+release rebuild `release_1.0` unless its row names another run or commit, one build of both levels from a clean clone
+with an empty build folder (record `runs/release_1.0.rst`): the partition
+and the top up to its functional ECO on commit 9cf742b, the top's closing
+hold ECO on commit 785f8e5 and its closing tie ECO, sign-off, own checks
+and hand-off on commit 2e44b0f; later commits change only documents,
+records, the pending list's reasons, the generated hand-off files and one
+comment. The partition's figures equal those of its run `route_8`. `.ci/run` passed on a clean
+clone of commit 2e44b0f (422 s).
 
 Closed:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`), the review
-  table (`doc/design_review.rst`) and the integration note
-  (`doc/integration.rst`).
+  table (`doc/design_review.rst`), the integration note
+  (`doc/integration.rst`) and the release notes.
 - The whole RTL at full size, with `WINDOW_SLOTS` = 256 and 14 macros,
   frozen at commit 831a49a (`doc/plan.rst`, RTL freeze).
 - The Python reference model, two Murphi models and the testbench, whose
@@ -93,20 +98,28 @@ Closed:
 - The top's flow to GDS on the stack of `route_15`: scan chains, the clock
   tree with the register files on buffers of their own, the partitions'
   scan clock matched to their core clock, repairs in function and shift, a
-  last slew repair at global routing, a shift ECO, a functional ECO and a
-  closing hold ECO on the extracted wires, fill and GDS. One ECO round
+  last slew repair at global routing, a shift ECO, a functional ECO, a
+  closing hold ECO that judges both modes on a fresh extraction and routes
+  every signal net again, a closing tie ECO, fill and GDS. One ECO round
   script serves both levels (`flow/eco/eco_round.tcl`).
+- The ECO sessions read the SDC after the extraction, as sign-off does, so
+  the scan ports' budget counts from the register that sign-off picks; the
+  shift hold margin that this hid in `route_16` (+0.4 ps) is now mended to
+  the flow's 5 ps at FF.
+- The north pins stand on tracks that no M5 strap covers (design review
+  F5).
 - Flat timing over both levels in every mode, the routed trees in both
-  functional modes, the hand-off views and their check.
+  functional modes, the hand-off views and their check, and release 1.0.
 
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
 
 - The PHY nets: their ports lie on the partitions' pins, so they have no
   top-level wire, and the parasitics and port-buffer checks cannot see
-  inside that connection (`tool:` rows, tried again on `route_16` with the
-  same result). Flat timing stands in for their timing.
-- The top's utilization (47.33% against 53%) and die area (43,074 um2
+  inside that connection (`tool:` rows; tried again with `signoff` 1.6d on
+  `route_17` and in `release_1.0`, with the same result). Flat timing
+  stands in for their timing.
+- The top's utilization (47.31% against 53%) and die area (43,074 um2
   against 39,000). Between two register-file pairs only the merge channel
   and M6 over the row carry east-west wires, about 15% fewer tracks than
   the nets that cross there at the outline that 53% gives; four trials left
@@ -115,22 +128,11 @@ figures):
   `core_clk`'s rate is refused now and then when slower modules slide past
   it (`make bench-ppm`, seed 16, 3 refusals in 200,000 cycles). The plan
   gives the RTL fix, which needs both levels rebuilt.
-- The shift hold margin is +0.4 ps at FF in sign-off (`scan_in[13]` into
-  `u_link3`). The closing hold ECO judges shift too, but the scan ports'
-  input delay counts from the register that `at_mean_arrival` picks, and
-  the ECO's session picked one 17.3 ps later than sign-off did, so it read
-  that path at +17.7 ps and mended nothing. A scan-port budget with a
-  reference that does not depend on the session would fix it; it changes
-  the constraints of both levels and was not made.
-- The closing hold ECO routes only the changed nets first. In a trial on
-  the routed top of `route_15` that route did not converge (shorts between
-  a scan-enable net and its neighbours after four passes), and the round
-  now routes every signal net again after three. In `route_16` the closing
-  ECO found nothing to mend, so neither route ran.
-- The north-pin stage of the built top still filters only M5 straps that
-  reach the die edge (design review F5).
-- Release 1.0 (a clean rebuild of both levels with `make signoff` and
-  `make handoff`) has not been run.
+- The closing hold ECO's route of the changed nets alone did not converge
+  on this top (two trials); it now routes every signal net again, about
+  30 minutes a route. A likely cause, from reading the shared ECO round: a
+  later pass does not destroy again the wires of the nets given in an
+  earlier one. The round was not changed and that reading was not tested.
 
 ## Building
 
