@@ -33,7 +33,7 @@ unless the row names another run.
 | target | limit | measured | run, check |
 |---|---|---|---|
 | throughput, sustained workload | at least 990 flits per 1,000 core cycles | 999 | testbench `+test=workload` in the top's sign-off |
-| testbench | every run passes | 12 of 12 sign-off runs on the RTL and on the synthesized netlists of both levels; 18 of 18 in `make bench` with the round-robin tie and the five reset runs (commit d65093d, RTL unchanged since) | sign-off bench and gatesim of both levels |
+| testbench | every run passes | sign-off bench and gatesim pass on the RTL and the synthesized netlists of both levels (top 24 and 24 items, partition 18 and 24); 18 of 18 in `make bench` with the round-robin tie and the five reset runs (commit d65093d, RTL unchanged since) | sign-off bench and gatesim of both levels |
 | mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | top sign-off mutants |
 | mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | partition sign-off mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
@@ -78,7 +78,7 @@ hold ECO on commit 785f8e5 and its closing tie ECO, sign-off, own checks
 and hand-off on commit 2e44b0f; later commits change only documents,
 records, the pending list's reasons, the generated hand-off files and one
 comment. The partition's figures equal those of its run `route_8`. `.ci/run` passed on a clean
-clone of commit 2e44b0f (422 s).
+clone of commit 2e44b0f (422 s) and of commit b90811d (430 s).
 
 Closed:
 
