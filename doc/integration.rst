@@ -13,9 +13,8 @@ from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
 plan". It describes release 1.0, whose views come from the release rebuild
 ``release_1.0`` of both levels (``runs/release_1.0.rst``). Figures come from
-that run unless a figure names another: the partition's equal those of its
-run ``route_8``, and some of the top's are still those of ``route_16``, the
-same stack with the earlier closing ECO, where the figure says so. The top
+that run unless a figure names another, and the partition's equal those of
+its run ``route_8``. The top
 keeps the outline of ``route_15`` (360.936 x 119.34 um, 43,074 um2) at
 47.31% utilization, because the outline at 53% could not be routed (plan,
 Outline at 53%). Figures that time or power a register file rest on the
@@ -86,23 +85,23 @@ reach its own registers with that insertion.
    * - ``core_clk``
      - fabric PLL, shared with the queue manager
      - 1000 ps
-     - 328.3 / 247.8 / 206.3 ps (``route_16``)
-     - 360.9 ps, 60.5 ps over 7,335 sinks with the partitions, at SS
-       (``route_16``); limit 595 ps and 100 ps
+     - 330.3 / 249.1 / 207.3 ps
+     - 357.5 ps, 55.5 ps over 7,335 sinks with the partitions, at SS;
+       limit 595 ps and 100 ps
    * - ``mN_phy_full_clk``
      - PHY module N word clock, 8 GT/s
      - 1000 ps
      - 280.5 / 211.6 / 174.5 ps from the partition pin (``route_8``)
-     - 287.9 ps, 12.6 ps at SS (``route_16``); limit 350 ps and 80 ps
+     - 287.9 ps, 12.6 ps at SS; limit 350 ps and 80 ps
    * - ``mN_phy_half_clk``
      - PHY module N word clock, 4 GT/s
      - 2000 ps
      - 278.6 / 210.3 / 173.5 ps from the partition pin (``route_8``)
-     - 286.1 ps, 12.6 ps at SS (``route_16``)
+     - 286.1 ps, 12.6 ps at SS
    * - ``scan_clk``
      - tester
      - 10000 ps
-     - 439.3 / 345.3 / 296.2 ps (``route_16``)
+     - 457.3 / 361.4 / 310.4 ps
      -
 
 The module clocks are asynchronous to ``core_clk`` and to each other. What
@@ -275,9 +274,9 @@ insertion for the budgets to hold. ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
-Sign-off of ``release_1.0`` met every port budget in every mode, as did
-that of ``route_16``, whose worst output slack was +205.5 ps for setup
-(``db_valid``, SS) and +38.3 ps for hold (``db_data[469]``, FF). Flat timing
+Sign-off of ``release_1.0`` met every port budget in every mode. Its worst
+output slack in ``full_rate`` was +239.4 ps for setup (``db_valid``, SS) and
++40.9 ps for hold (``db_data[162]``, FF). Flat timing
 of both levels in ``release_1.0`` gave +11.9 ps of hold at the PHY receive
 inputs (FF, ``scan_shift``) and +32.7 ps at the sideband outputs (FF,
 ``scan_shift``).
@@ -300,7 +299,7 @@ Credits and doorbell beats
 - A flit that arrives in order and ends a run is on the doorbell port
   within 9 ``core_clk`` cycles of its FIFO read. With all modules at full
   rate and credits always available the block delivers one flit a cycle
-  (999 flits per 1,000 cycles in the workload run of ``route_16``'s
+  (999 flits per 1,000 cycles in the workload run of the top's
   sign-off).
 
 The beat format and the coalescing rules are in the interface note, section
@@ -325,7 +324,7 @@ modules at full rate.
    * - ``fakeregfile_128x64``, each of 14
      - 5.52 mW from the kit's typical view (estimate); the plan's figure,
        set in the top's sign-off configuration, is 2.5 mW
-     - top sign-off ``route_16``
+     - top sign-off ``release_1.0``
    * - ``wce_top`` in all, the four partitions included
      - 177.2 mW (estimate)
      - top sign-off ``release_1.0``
@@ -344,9 +343,9 @@ partition's rails.
      - run
    * - ``wce_top``
      - 1.5%
-     - 1.125% (7.87 mV)
+     - 1.126% (7.88 mV)
      - 1.130% (7.91 mV)
-     - ``route_16``
+     - ``release_1.0``
    * - ``wce_link``
      - 0.5%
      - 0.257% (1.80 mV)
@@ -354,7 +353,7 @@ partition's rails.
      - ``route_8``
    * - sum
      - 2%
-     - 1.382%
+     - 1.383%
      - 1.366%
      -
 
@@ -442,12 +441,11 @@ port from the standalone constraints and compares the slack with sign-off
 M1 to M7 are obstructed over the whole outline, and the ports time within
 52.9 ps of sign-off in the functional modes (``db_credit``, SS, because the
 view's arcs fold the block's paths and trees without the 5% derate) and
-within 107.7 ps in ``scan_shift`` (``core_rst_n``, SS). On ``route_16``
-(``runs/handoff_route_16.txt``) the PHY ports timed within 0.1 ps of
-sign-off in both functional modes, and in ``scan_shift`` the view was
-optimistic at the inputs: hold at ``scan_in`` by up to 63.2 ps and at
-``mN_rx_data`` by up to 52.4 ps at SS; those port-by-port readings were not
-repeated on ``release_1.0``, so a user of the
+within 107.7 ps in ``scan_shift`` (``core_rst_n``, SS). The same run lists
+the largest difference for each group of ports. The PHY ports time within
+0.1 ps of sign-off in both functional modes. In ``scan_shift`` the view is
+optimistic at the inputs, by up to 68.1 ps of hold at ``scan_in`` and
+55.5 ps at ``mN_rx_data`` at SS (44.0 and 33.8 ps at FF), so a user of the
 view should keep that margin at those ports in shift. The Liberty views list
 ``VDD`` and ``VSS`` as plain inputs without timing, as
 ``write_timing_model`` writes them.
@@ -459,8 +457,10 @@ Open items
   on the ``parasitics`` check (596 PHY nets, whose ports lie on the
   partitions' own pins, have no top-level wire) and the ``port_buffers``
   item (604 PHY inputs meet their buffers inside the partitions), two rows
-  of the tool that ``route_15`` and ``route_16`` had as well, and on the
-  die-area goal below.
+  of the tool that ``route_15`` and ``route_16`` had as well and that a
+  second run on the final databases of ``release_1.0`` gave again
+  (``runs/wce_top/tool_rows_release_1.0.txt``), and on the die-area goal
+  below.
 - The top's utilization is 47.31% against 53% (``release_1.0``), and its
   die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
   could not be routed (plan, Outline at 53%).
@@ -474,6 +474,7 @@ Open items
   the top's setup of +85.1 ps at SS and its power are estimates
   (``release_1.0``).
 - The hand-off Liberty of the top is optimistic against sign-off at the
-  inputs in ``scan_shift`` (63.2 ps of hold at ``scan_in``, SS, read on ``route_16``), and the bounds with
-  ``-ignore_clock_latency`` (resets, ``rate_half``, ``scan_out`` in
-  function) cannot be timed on it without the block's tree.
+  inputs in ``scan_shift`` (68.1 ps of hold at ``scan_in``, SS), and the
+  bounds with ``-ignore_clock_latency`` (resets, ``rate_half``,
+  ``scan_out`` in function) cannot be timed on it without the block's
+  tree.

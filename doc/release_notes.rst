@@ -88,7 +88,9 @@ Each stands in ``signoff/pending`` with its figure and reason.
   (``tool:``): the 596 PHY nets have no top-level wire, because the block's
   PHY ports lie on the partitions' own pins, and the checks do not open the
   partitions (604 PHY inputs meet their buffers inside them). Flat timing of
-  both levels stands in for their timing.
+  both levels stands in for their timing. Both checks, run again on the
+  release's final databases, gave the same counts
+  (``runs/wce_top/tool_rows_release_1.0.txt``).
 - ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
   43,074 um2 against 39,000 um2, 47.31% against 53%. At the outline that
   53% gives, the east-west tracks between register-file pairs fall about

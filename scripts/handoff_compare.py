@@ -90,6 +90,7 @@ print(f"port slack in ps, hand-off views against sign-off; tolerance {', '.join(
 print("setup and hold are the worst port slack of the views and of sign-off; bounded checks are set_max_delay")
 print("-ignore_clock_latency bounds, which the views cannot time without the block's tree, shown apart")
 print(f"{'mode':11} {'corner':6} {'ports':>5} {'setup view':>10} {'signoff':>8} {'hold view':>10} {'signoff':>8} {'largest difference':>22} {'bounded':>7} {'largest bounded':>22}")
+optimism = {}
 for mode in options.modes:
     for corner in options.corners:
         signoff = {}
@@ -139,9 +140,25 @@ for mode in options.modes:
             values = [value for (port, kind), value in table.items() if kind == side and (port, kind) in signoff]
             return f"{min(values):.1f}" if values else "-"
 
+        for port, side in timed:
+            group = re.sub(r"^m\d_", "mN_", re.sub(r"\[\d+\]$", "", port))
+            entry = optimism.setdefault((mode, corner, group), {"ports": set(), "max": None, "min": None})
+            entry["ports"].add(port)
+            excess = view[(port, side)] - signoff[(port, side)]
+            entry[side] = excess if entry[side] is None else max(entry[side], excess)
+
         largest = f"{differences[0][0]:.1f} {differences[0][1][0]}" if differences else "-"
         bound = f"{apart[0][0]:.1f} {apart[0][1][0]}" if apart else "-"
         print(f"{mode:11} {corner:6} {len({key[0] for key in shared}):>5} {worst(view, 'max'):>10} {worst(signoff, 'max'):>8} {worst(view, 'min'):>10} {worst(signoff, 'min'):>8} {largest:>22} {len(apart):>7} {bound:>22}")
+
+# OPTIMISM BY PORT GROUP
+# The four modules' ports share a group (mN_).
+print()
+print("largest excess of the views' slack over sign-off's by port group, in ps (positive where the views are optimistic)")
+print(f"{'mode':11} {'corner':6} {'group':16} {'ports':>5} {'setup':>7} {'hold':>7}")
+for (mode, corner, group), entry in sorted(optimism.items(), key=lambda item: (options.modes.index(item[0][0]), options.corners.index(item[0][1]), item[0][2])):
+    setup, hold = (f"{entry[side]:.1f}" if entry[side] is not None else "-" for side in ("max", "min"))
+    print(f"{mode:11} {corner:6} {group:16} {len(entry['ports']):>5} {setup:>7} {hold:>7}")
 
 print()
 for failure in failures:

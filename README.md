@@ -63,7 +63,7 @@ unless the row names another run.
 | word clocks at 0 to -200 ppm, full load | no refusal, at least 990 flits per 1,000 cycles | seeds 13 to 15: no refusal, 999 to 1,000; seed 16: 3 refusals in 200,000 cycles, lowest window 998 (open) | `make bench-ppm`, commit d65093d (RTL unchanged since) |
 | each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist | `make bench` (commit d65093d), `make bench-netlist` |
 | scan shift | every chain shifts | 4 chains of the partition's final netlist, 20 chains of the top's final netlist | `make scan-shift-link-final`, `make scan-shift-top-final` |
-| hand-off views | the top's views time its ports as sign-off does | every pin of the abstract and Liberty matches the netlist; functional ports within 52.9 ps of sign-off, shift within 107.7 ps (tolerances 60 and 120 ps) | `make handoff-check` |
+| hand-off views | the top's views time its ports as sign-off does | every pin of the abstract and Liberty matches the netlist; functional ports within 52.9 ps of sign-off, PHY ports within 0.1 ps; shift within 107.7 ps, the views' hold optimistic by up to 68.1 ps at `scan_in` (SS) (tolerances 60 and 120 ps) | `make handoff-check` (`runs/handoff_release_1.0.txt`) |
 
 Figures that time or power a register file rest on the kit's typical-only
 SRAM view with a 10% derate, so they are estimates.
@@ -76,8 +76,8 @@ with an empty build folder (record `runs/release_1.0.rst`): the partition
 and the top up to its functional ECO on commit 9cf742b, the top's closing
 hold ECO on commit 785f8e5 and its closing tie ECO, sign-off, own checks
 and hand-off on commit 2e44b0f; later commits change only documents,
-records, the pending list's reasons, the generated hand-off files and one
-comment. The partition's figures equal those of its run `route_8`. `.ci/run` passed on a clean
+records, the pending list's reasons, the generated hand-off files, one
+comment and the hand-off check's table by port group. The partition's figures equal those of its run `route_8`. `.ci/run` passed on a clean
 clone of commit 2e44b0f (422 s) and of commit b90811d (430 s).
 
 Closed:
@@ -117,8 +117,9 @@ figures):
 - The PHY nets: their ports lie on the partitions' pins, so they have no
   top-level wire, and the parasitics and port-buffer checks cannot see
   inside that connection (`tool:` rows; tried again with `signoff` 1.6d on
-  `route_17` and in `release_1.0`, with the same result). Flat timing
-  stands in for their timing.
+  `route_17`, in `release_1.0` and once more on the release's final
+  databases, `runs/wce_top/tool_rows_release_1.0.txt`, with the same
+  result). Flat timing stands in for their timing.
 - The top's utilization (47.31% against 53%) and die area (43,074 um2
   against 39,000). Between two register-file pairs only the merge channel
   and M6 over the row carry east-west wires, about 15% fewer tracks than
