@@ -78,7 +78,7 @@ hold ECO on commit 785f8e5 and its closing tie ECO, sign-off, own checks
 and hand-off on commit 2e44b0f; later commits change only documents,
 records, the pending list's reasons, the generated hand-off files, one
 comment and the hand-off check's table by port group. The partition's figures equal those of its run `route_8`. `.ci/run` passed on a clean
-clone of commit 2e44b0f (422 s) and of commit b90811d (430 s).
+clone of commit 2e44b0f (422 s), of commit b90811d (430 s) and of commit e6c4c01 (about 7 minutes).
 
 Closed:
 
