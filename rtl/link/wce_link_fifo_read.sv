@@ -17,9 +17,12 @@ module wce_link_fifo_read (
   logic [2:0]   read_pointer;
   logic [2:0]   read_pointer_next;
   logic [447:0] head_entry;
+  logic [11:0]  next_seq;
   logic         not_empty;
+  logic         next_not_empty;
   logic         read_accept;
   logic         load_head;
+  logic [11:0]  load_seq;
   logic         data_clock;
 
   // WRITE POINTER CROSSING
@@ -42,9 +45,12 @@ module wce_link_fifo_read (
   assign read_accept = flit_read & head_valid;
   assign read_pointer_next = read_pointer + 3'd1;
 
-  // After a read the head registers are empty for one cycle, because the read
-  // pointer moves on that edge and selects the next entry only after it.
-  assign load_head = not_empty & ~read_accept;
+  // A read loads the head registers from the entry behind the head, so the
+  // next head is at the pins in the cycle after the read.
+  assign next_seq = entries[read_pointer_next[1:0]][11:0];
+  assign next_not_empty = (read_pointer_next != write_pointer);
+  assign load_head = read_accept ? next_not_empty : not_empty;
+  assign load_seq = read_accept ? next_seq : head_entry[11:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +65,7 @@ module wce_link_fifo_read (
       end
       head_valid <= load_head;
       if (load_head) begin
-        head_seq <= head_entry[11:0];
+        head_seq <= load_seq;
       end
     end
   end

@@ -13,7 +13,6 @@ module wce_merge_control (
 );
 
   logic [3:0]       read_delay1;
-  logic [3:0]       read_delay2;
   logic [3:0]       stale;
   logic [3:0]       eligible;
   logic [3:0][1:0]  tie_rank;
@@ -24,8 +23,8 @@ module wce_merge_control (
 
   // FRESH HEADS
   // A read in cycle T shows its next head in the boundary registers from
-  // T+3, so a FIFO is not chosen again in the three cycles after its read.
-  assign stale = flit_read | read_delay1 | read_delay2;
+  // T+2, so a FIFO is not chosen again in the two cycles after its read.
+  assign stale = flit_read | read_delay1;
   assign eligible = head_valid & ~stale;
 
   // OLDEST HEAD
@@ -65,14 +64,12 @@ module wce_merge_control (
     if (!rst_n) begin
       flit_read <= '0;
       read_delay1 <= '0;
-      read_delay2 <= '0;
       tie_first <= 2'd0;
       merge_valid <= 1'b0;
       merge_east <= 1'b0;
     end else begin
       flit_read <= wins;
       read_delay1 <= flit_read;
-      read_delay2 <= read_delay1;
       if (wins != 4'd0) begin
         tie_first <= winner + 2'd1;
       end
