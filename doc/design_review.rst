@@ -4,7 +4,8 @@ Magnesite-WCE design review
 The design review of the plan found eleven faults, each shown with a
 failing case (findings 1 to 11), and a second review of the plan found five
 more (S1 to S5). A review of the top's second floorplan, at the outline that
-53% gives, found five (F1 to F5). The plan and "Magnesite-WCE interface" were changed as
+53% gives, found five (F1 to F5), and a review of the change to the FIFO
+read rate (plan, FIFO read rate) found four (R1 to R4). The plan and "Magnesite-WCE interface" were changed as
 shown, and no requirement was eased. Each row names the testbench run
 (``+test=NAME``), protocol model or project script that covers it.
 
@@ -234,3 +235,41 @@ shown, and no requirement was eased. Each row names the testbench run
        built top, which keeps the stack of ``route_15``.
      - the north pins of release 1.0 (run ``release_1.0``) on tracks that no
        strap covers, routed without violation
+   * - R1
+     - The path from ``flit_read`` through the new head-register select to
+       ``u_fifo.u_read.head_seq[3]`` became the partition's worst
+       ``core_clk`` path: +10.9 ps at SS after global routing, where the old
+       read side had +121.5 ps at placement. Synthesis folds the read into
+       the decode of the entry index, eight stages after the port buffer.
+     - medium
+     - None in the RTL while the path meets timing. Registering the entry
+       behind the head would shorten it but would bring back a rule against
+       a read in the cycle after a read.
+     - the partition's setup at sign-off in ``release_1.1``
+   * - R2
+     - With all four word clocks at +50 ppm the modules together send more
+       than one flit a core cycle, and seed 16 refuses 8 flits in 200,000
+       cycles. The interface set no limit on the word clocks' offsets.
+     - medium
+     - The interface limits the four modules to one flit a core cycle in
+       all (Latency and throughput), and ``ppm`` judges refusals only within
+       that limit. A run with module 0 at +100 ppm shows a fast module
+       catching up.
+     - ``+test=ppm +seed=16 +ppm0=100`` in ``make bench-ppm``
+   * - R3
+     - The interface said that every core-side pin enters a register, and
+       still forbade a read in the cycle after a read, which the partition
+       now takes.
+     - low
+     - The interface names the head-register select behind ``flit_read``,
+       says what a read in T+1 would do and that the top reads a FIFO at
+       most once in three cycles.
+     - ``workload``, ``ppm``
+   * - R4
+     - The FIFO depth estimate counted two registers between the write
+       pointer and the read where there are three, and the wait for older
+       heads can reach 4 ns, because a FIFO with a backlog offers its next
+       head three cycles after a read. The spare is 2 ns, not 4.
+     - low
+     - The plan's estimate is recounted at 14 ns against 16 ns held.
+     - ``ppm`` at seeds 13 to 16, no refusal

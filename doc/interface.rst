@@ -370,11 +370,15 @@ FIFO and core side of the partition
      - four chains
 
 Every one of these pins leaves a register on one side and enters a register on
-the other. ``head_valid`` and ``head_seq`` come from registers. When
-``flit_read`` is high in cycle T, ``flit_data`` holds the head in cycle T+1
-and the head registers show the next entry from cycle T+2, so a FIFO read in
-cycle T must not be read in cycle T+1. ``flit_read`` while ``head_valid`` is
-low is ignored. ``head_seq`` always equals bits ``[11:0]`` of the flit that
+the other, through the head-register select in the case of ``flit_read``.
+``head_valid`` and ``head_seq`` come from registers. When
+``flit_read`` is high in cycle T, ``flit_data`` holds the head from cycle
+T+1 until the next read, and the head registers show the entry behind it in
+cycle T+1 (``head_valid`` low if there is none yet). A read in T+1 would
+take that entry, but the top registers these pins before it decides, so it
+reads one FIFO at most once in three cycles, and the testbench has no read
+in T+1 or T+2.
+``flit_read`` while ``head_valid`` is low is ignored. ``head_seq`` always equals bits ``[11:0]`` of the flit that
 a read of that head returns. The FIFO holds four flits.
 
 The acceptance check sees ``rel_ptr`` through a register of the partition's
@@ -469,6 +473,13 @@ A flit that arrives in order and ends a run (the next sequence number is not
 present) is on the doorbell port within 9 ``core_clk`` cycles of its FIFO
 read, given a credit. With all four modules at full rate and credits always
 available the block delivers one flit per ``core_clk`` cycle.
+
+The four modules together may deliver at most one flit per ``core_clk``
+cycle, so the sum of their word clocks' offsets from ``core_clk`` must not
+be positive at full rate (for example 0, -50, -100 and -200 ppm, or one
+module 100 ppm fast with the others slower by 250 ppm in all). Within that
+limit a module at full load is not refused for a full FIFO. Above it the
+FIFOs fill and the block refuses flits, which the sender resends.
 
 Configuration and status
 ------------------------

@@ -50,8 +50,8 @@ the module clock, which is the output of the rate switch.
      - four entries of 448 bits, written in the module clock
      - north third
    * - read side
-     - 4:1 read mux into the ``flit_data`` register, head registers, Gray
-       counters, in ``core_clk``
+     - 4:1 read mux into the ``flit_data`` register, head registers loaded
+       from the head or the entry behind it, Gray counters, in ``core_clk``
      - along the north edge
 
 The check stage follows the latched-input handshake of Tan, "Generalized
@@ -76,26 +76,29 @@ moment the write side sees it freed. At full rate, with both clocks at
 1.0 GHz, we estimate the worst case as follows:
 
 - write pointer through the two-flop synchronizer, with phase, 3 ns
-- head registers and the merge decision register, 2 ns
-- wait while older heads of the other three FIFOs are read, 3 ns
+- the partition's head registers, the top's copy of them and the
+  ``flit_read`` register, 3 ns
+- wait while older heads of the other FIFOs are read, up to 4 ns, because
+  a FIFO with a backlog offers its next head three cycles after a read
 - read pointer back through the two-flop synchronizer and the full flag
   register, 4 ns
 
-That is about 12 ns. Four entries hold a flit arriving every 4 ns for 16 ns,
-so a module at full load is not refused for a full FIFO, with 4 ns to
-spare. Three entries would leave no margin. The top does not stall a FIFO read
+That is about 14 ns. Four entries hold a flit arriving every 4 ns for 16 ns,
+so a module at full load is not refused for a full FIFO, with 2 ns to
+spare. Three entries would not be enough. The top does not stall a FIFO read
 for lack of space, because the acceptance test has already reserved the
 slot, so the round trip does not grow with skew or with a credit stall. At
 half rate flits arrive every 8 ns and the margin is larger.
 
-A FIFO read by ``flit_read`` in cycle T shows its next head at its pins from
-cycle T+2, and the top's copy of the head registers shows it from T+3. The
-merge control chooses it again in T+3 at the earliest, so its next read is in
-T+4. The top therefore reads one FIFO at most every fourth cycle, which
-equals its arrival rate at full rate and leaves no spare read rate. The
-sustained workload stripes sequence numbers over the four modules in turn, so
-each FIFO is read exactly once in four cycles and the block still delivers
-one flit a cycle.
+A read by ``flit_read`` in cycle T loads the head registers from the entry
+behind the head, so the next head is at the partition's pins in cycle T+1
+and in the top's copy of the head registers from T+2. The merge control
+chooses that FIFO again in T+2 at the earliest, so its next read is in T+3.
+The top therefore reads one FIFO at most every third cycle, a third more
+than its arrival rate at full rate, and a FIFO whose turn went to another
+module catches up. The sustained workload stripes sequence numbers over the
+four modules in turn, so each FIFO is read once in four cycles and the block
+delivers one flit a cycle.
 
 Top ``wce_top``
 ---------------
@@ -114,7 +117,7 @@ others, far below half the number space, so this is the order of their
 distance from ``rel_ptr`` and keeps the pointer out of the merge path. It
 reads the oldest, with round-robin among modules on a tie. A head behind
 ``rel_ptr`` counts as the oldest and leaves its FIFO at once, to be dropped
-at classify. A FIFO read in the last three cycles is skipped, because the
+at classify. A FIFO read in the last two cycles is skipped, because the
 top's copy of its head still shows the entry just read. The merge does
 not wait for a missing sequence number. It only orders the heads that are
 present, and the window absorbs the rest.
@@ -270,12 +273,13 @@ nanosecond, which is one per core cycle. Each stage of the top takes one
 flit a cycle. The merge reads one FIFO a cycle, classify writes one slot a
 cycle, each bank macro has a read and a write port, the release loop
 releases one flit a cycle and the coalescer sends at most one beat a cycle.
-Each FIFO can be read at most every fourth cycle (a read in cycle T, the
-next in T+4), which equals its arrival rate at full rate, as under FIFO
-depth. A FIFO whose turn goes to an older head on another module therefore
-does not catch up while its module sends at full rate, and its backlog only
-shrinks when its own flits pause or arrive less often than every fourth core
-cycle. The workload run measures this (see Verification).
+Each FIFO can be read at most every third cycle (a read in cycle T, the
+next in T+3), against one arrival every fourth cycle at full rate, as under
+FIFO depth. A FIFO whose turn goes to an older head on another module
+therefore works off its backlog at up to one flit in twelve cycles, as long as the merge has
+a free cycle, which it has whenever the four modules together send less
+than one flit a cycle. The workload run measures the throughput and the
+``ppm`` run the catching up (see Verification).
 
 A module at half rate delivers half as many flits, and the core then has idle
 cycles. The core clock does not change with the rate.
@@ -445,7 +449,7 @@ the old or the new code.
    * - FIFO read pointer
      - core, module
      - 3-bit Gray code, ``wce_sync``
-   * - FIFO storage to the read mux
+   * - FIFO storage to the read mux and the head registers
      - module, core
      - read only after its write pointer has crossed, same 1.0 ns bound
    * - ``rel_ptr``
@@ -1145,8 +1149,9 @@ and events, and has its own self-test.
        under full load for 200,000 core cycles, with refusals, replay
        requests, resent copies and flits per 1,000 cycles in windows of
        10,000 cycles. Any refusal fails it, because a module at full load is
-       not refused for a full FIFO (FIFO depth), nor is a window under 990
-       flits per 1,000 cycles
+       not refused for a full FIFO (FIFO depth), and so does a window under
+       990 flits per 1,000 cycles. ``+ppm0=`` to ``+ppm3=`` move the offsets,
+       and refusals are not judged where they add up to more than zero
 
 The design file holds the twelve runs that a bench may have, so ``tie`` and
 the five ``reset_alone`` runs are an extra bench in the top's sign-off
@@ -1161,43 +1166,44 @@ cycles without a read (the two mutants below). The ``reset_alone`` runs fail
 on a copy of the RTL whose check takes flits while ``core_ready`` is low
 (core reset: an ack where the table gives a refusal) and whose ``rfd`` is
 not cleared by the PHY reset (module resets: a sideband word other than idle
-with ``rfd`` low). ``ppm`` fails on the RTL as it stands, below.
+with ``rfd`` low). ``ppm`` failed on the RTL as first frozen, below.
 
-Testbench misses
-~~~~~~~~~~~~~~~~
+FIFO read rate
+~~~~~~~~~~~~~~
 
-``ppm`` fails at seed 16 (``make bench-ppm``). Module 0, whose word clock
-runs at the core's own rate, is refused one flit for a full FIFO every
-80,000 core cycles, in windows 1, 9 and 17 of the 20 (3 refusals, the lowest
-window 998 flits per 1,000 cycles). The count grows with time at that
-steady rate, and a run of 40 windows gave five, in windows 1, 9, 17, 25 and
-33. Seeds 13 to 15 and 17 to 20 put module 0 at other phases of
-``core_clk`` and see no refusal, and no other module is refused at any of
-them.
+``ppm`` failed at seed 16 with the bench of commit d65093d on the RTL
+frozen at commit 831a49a (``make bench-ppm``). Module 0, whose word clock runs at the core's own rate, was
+refused one flit for a full FIFO every 80,000 core cycles, in windows 1, 9
+and 17 of the 20 (3 refusals, the lowest window 998 flits per 1,000 cycles).
+A run of 40 windows gave five, in windows 1, 9, 17, 25 and 33, so the count
+grew with time. Seeds 13 to 15 and 17 to 20 put module 0 at other phases of
+``core_clk`` and saw no refusal.
 
-The cause is the merge's read rate, as a trace of the merge control before
-the first refusal at seed 16 shows. As a slower module's phase slides over
-a ``core_clk`` edge, its flit reaches the merge one cycle later than in the
-round before and meets the next module's head in the same cycle. The older
-head is read and the other waits a cycle, and that wait passes down the
-round to module 0. A FIFO is read at most every fourth cycle (FIFO depth),
-which is module 0's arrival rate, so module 0 never makes the cycle up and
-each slip adds one. Once the delays use up the margin of the FIFO depth
-estimate, the write side sees the FIFO full and refuses a flit, which clears
-the backlog, and the count starts again. By the same reasoning a word clock
-even slightly faster than ``core_clk`` would be refused at a steady rate
-that no FIFO depth removes. That case was not run.
+A trace of the merge control before the first refusal showed the cause. As
+a slower module's phase slides over a ``core_clk`` edge, its flit reaches
+the merge one cycle later than in the round before and meets the next
+module's head in the same cycle. The older head is read and the other waits
+a cycle, and that wait passes down the round to module 0. A FIFO could be
+read at most every fourth cycle, which is module 0's arrival rate, so module
+0 never made the cycle up and each slip added one. Once the delays used up
+the margin of the FIFO depth estimate, the write side saw the FIFO full and
+refused a flit. A fifth entry would only have spaced the refusals further
+apart.
 
-The fix is in the RTL, which is frozen, so it is not made here:
-
-- the partition's read side shows the entry behind the head as well, its
-  valid bit and sequence number from registers (13 more north pins)
-- the merge control may choose a FIFO read in cycle T again for a read in
-  T+2, from that entry
-
-Each FIFO can then be read every other cycle, twice its arrival rate, and a
-FIFO that lost a cycle catches up. A fifth FIFO entry would only space the
-refusals further apart.
+The RTL was changed for this failing test (commit 1615bd4). On a read the
+partition's head registers load the sequence number and valid bit of the
+entry behind the head, and the merge control skips a read FIFO for two
+cycles instead of three. Each FIFO can now be read every third cycle (FIFO
+depth), and no pin changes. A fix with the entry behind the head on 13 more
+north pins would allow a read every other cycle, but every third cycle is
+already above the arrival rate. With the change, seeds 13 to 20 see no
+refusal in 200,000 cycles (lowest window 999 flits per 1,000 cycles), and
+seed 16 over 40 windows sees none. A module faster than ``core_clk`` now
+catches up too, as long as the four together send at most one flit a core
+cycle (interface, Latency and throughput): with module 0 at +100 ppm
+(``+ppm0=100``, in ``make bench-ppm``) seed 16 sees no refusal, where the
+RTL of 831a49a refuses 9. With all four at +50 ppm the FIFOs fill, as they
+must, and the run refuses 8 flits, which ``ppm`` reports and does not judge.
 
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
@@ -1276,10 +1282,12 @@ that covers each, are listed in "Magnesite-WCE design review".
 RTL freeze
 ----------
 
-The RTL is frozen at commit 831a49a, the last commit that changed ``rtl/``.
+The RTL was frozen at commit 831a49a.
 From there on, coverage runs in CI with the bench and the mutants at both
 levels (90% of lines and branches is the bar; both levels stand at 100%),
 and an RTL change needs a reason from a report, a review or a failing test,
 given in its commit. The layout work since then, the partition's views, the
 top's clock tree and scan clock, its ties and its power grid, changed no
-RTL.
+RTL. One change has been made since, for the failing ``ppm`` run (FIFO read
+rate): commit 1615bd4 changes the FIFO's read side and the merge control,
+and leaves every pin as it was.

@@ -73,13 +73,15 @@ bench-one: $(BENCH_BIN) $(BENCH_DIR)/runs.txt
 
 # LONG RUN WITH OFFSET WORD CLOCKS
 # Word clocks at 0, -50, -100 and -200 ppm under full load, 200,000 core
-# cycles a seed, about 11 s of simulation each. Outside CI.
+# cycles a seed, about 11 s of simulation each, and one run with module 0
+# 100 ppm faster than core_clk. Outside CI.
 BENCH_PPM_SEEDS ?= 13 14 15 16
+BENCH_PPM_FAST ?= +test=ppm +seed=16 +ppm0=100
 
 .PHONY: bench-ppm
 
 bench-ppm: $(BENCH_BIN)
-	@printf '%s\n' $(foreach seed,$(BENCH_PPM_SEEDS),"+test=ppm +seed=$(seed)") > $(BENCH_DIR)/runs_ppm.txt
+	@printf '%s\n' $(foreach seed,$(BENCH_PPM_SEEDS),"+test=ppm +seed=$(seed)") "$(BENCH_PPM_FAST)" > $(BENCH_DIR)/runs_ppm.txt
 	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR),$(BENCH_DIR)/runs_ppm.txt)
 
 # PARTITION NETLIST IN PLACE OF ITS RTL

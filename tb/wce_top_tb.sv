@@ -2933,7 +2933,7 @@ module wce_top_tb;
     check_status("test_mode", 1'b1, 1'b1);
   endtask
 
-  // Word clocks a few ppm slower than core_clk, under full load. The flit slots of the four modules
+  // Word clocks a few ppm off core_clk, under full load. The flit slots of the four modules
   // slide past each other, so the merge meets every alignment of their heads, and any loss of read
   // cycles shows as refusals that grow from window to window.
   task automatic run_ppm();
@@ -2994,8 +2994,11 @@ module wce_top_tb;
     $display("FIGURE ppm_refusals_first_half %0d", first_half);
     $display("FIGURE ppm_refusals_last_half %0d", last_half);
     $display("FIGURE ppm_lowest_flits_per_kcycle %0d", lowest);
-    if (total_refusals > 0) begin
-      fail($sformatf("ppm: %0d flits refused under full load with no word clock faster than core_clk (%0d in the first half of the windows, %0d in the second)",
+    // Above one flit a core cycle in all, the link must refuse some, so refusals are not judged.
+    if (module_ppm.sum() > 0) begin
+      $display("INFO ppm: offsets add up to %0d ppm, more than one flit a core cycle, so refusals are not judged", module_ppm.sum());
+    end else if (total_refusals > 0) begin
+      fail($sformatf("ppm: %0d flits refused under full load with the four modules at no more than one flit a core cycle (%0d in the first half of the windows, %0d in the second)",
                      total_refusals, first_half, last_half));
     end
     if (lowest < 990) begin
@@ -3228,12 +3231,16 @@ module wce_top_tb;
         end
       end
       "ppm": begin
-        // Within the link's tolerance and none faster than core_clk
+        // Within the link's tolerance. +ppm0= to +ppm3= move a module's offset.
         if (!$value$plusargs("windows=%d", ppm_windows)) begin
           ppm_windows = 20;
         end
         run_limit_ns = real'((ppm_windows + 3) * PPM_WINDOW) * tick + 20000.0;
         module_ppm = '{0, -50, -100, -200};
+        void'($value$plusargs("ppm0=%d", module_ppm[0]));
+        void'($value$plusargs("ppm1=%d", module_ppm[1]));
+        void'($value$plusargs("ppm2=%d", module_ppm[2]));
+        void'($value$plusargs("ppm3=%d", module_ppm[3]));
         for (int m = 0; m < 4; m++) begin
           module_period_ps[m] = 1000;
         end
