@@ -110,9 +110,11 @@ scheme = "reset"
 from = ["phy_rst_n"]
 reason = "asynchronous PHY reset, synchronized on both edges into the module clock"
 
+# Bit 2 of the read pointer's Gray code equals bit 2 of the binary pointer,
+# and synthesis keeps one flop for both under either name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray", "u_release_pointer.pointer_gray", "u_status.crc_gray", "u_status.refusal_gray", "u_status.window_gray", "u_deskew.aligned"]
+from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray", "u_fifo.u_read.read_pointer[2]", "u_release_pointer.pointer_gray", "u_status.crc_gray", "u_status.refusal_gray", "u_status.window_gray", "u_deskew.aligned"]
 reason = "Gray-coded FIFO pointers, release pointer and counters, each moving one bit at a time, and the link-up level, through two-flop synchronizers"
 
 [[crossing]]
