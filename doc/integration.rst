@@ -104,8 +104,13 @@ reach its own registers with that insertion.
      - 457.3 / 361.4 / 310.4 ps
      -
 
-The module clocks are asynchronous to ``core_clk`` and to each other. What
-each mode expects of the clocks and test controls:
+The module clocks are asynchronous to ``core_clk`` and to each other. At
+full rate the four word clocks together must not run faster than
+``core_clk``, that is, their offsets from it must add up to zero or less,
+because the block takes one flit a core cycle in all. Within that limit a
+module is not refused for a full FIFO (``make bench-ppm``, which includes
+one module at +100 ppm). What each mode expects of the clocks and test
+controls:
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +469,6 @@ Open items
 - The top's utilization is 47.31% against 53% (``release_1.0``), and its
   die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
   could not be routed (plan, Outline at 53%).
-- A module whose word clock runs at ``core_clk``'s own rate while slower
-  modules slide past it is refused for a full FIFO now and then: 3 times
-  in 200,000 core cycles at 0, -50, -100 and -200 ppm (``make bench-ppm``,
-  seed 16), because the merge reads a FIFO at most every fourth cycle. The
-  fix is in the plan (Testbench misses), and a word clock faster than
-  ``core_clk`` is outside the block's tolerance.
 - The register files are timed and powered from a typical-only view, so
   the top's setup of +85.1 ps at SS and its power are estimates
   (``release_1.0``).
