@@ -17,6 +17,7 @@ module wce_link_fifo_read (
   logic [2:0]   read_pointer;
   logic [2:0]   read_pointer_next;
   logic [447:0] head_entry;
+  logic [3:0][11:0] entry_seqs;
   logic [11:0]  next_seq;
   logic         not_empty;
   logic         next_not_empty;
@@ -47,7 +48,11 @@ module wce_link_fifo_read (
 
   // A read loads the head registers from the entry behind the head, so the
   // next head is at the pins in the cycle after the read.
-  assign next_seq = entries[read_pointer_next[1:0]][11:0];
+  for (genvar n = 0; n < 4; n++) begin : gen_entry_seq
+    assign entry_seqs[n] = entries[n][11:0];
+  end
+
+  assign next_seq = entry_seqs[read_pointer_next[1:0]];
   assign next_not_empty = (read_pointer_next != write_pointer);
   assign load_head = read_accept ? next_not_empty : not_empty;
   assign load_seq = read_accept ? next_seq : head_entry[11:0];
