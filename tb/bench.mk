@@ -81,7 +81,7 @@ BENCH_PPM_FAST ?= +test=ppm +seed=16 +ppm0=100
 .PHONY: bench-ppm
 
 bench-ppm: $(BENCH_BIN)
-	@printf '%s\n' $(foreach seed,$(BENCH_PPM_SEEDS),"+test=ppm +seed=$(seed)") "$(BENCH_PPM_FAST)" > $(BENCH_DIR)/runs_ppm.txt
+	@printf '%s\n' $(foreach seed,$(BENCH_PPM_SEEDS),"+test=ppm +seed=$(seed)") $(if $(BENCH_PPM_FAST),"$(BENCH_PPM_FAST)") > $(BENCH_DIR)/runs_ppm.txt
 	$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR),$(BENCH_DIR)/runs_ppm.txt)
 
 # PARTITION NETLIST IN PLACE OF ITS RTL
