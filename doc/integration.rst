@@ -11,12 +11,11 @@ and the test ports on the west and east edges.
 This note gives what the chip needs from the block and what the block needs
 from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
-plan". It describes release 1.0, whose views come from the release rebuild
-``release_1.0`` of both levels (``runs/release_1.0.rst``). Figures come from
-that run unless a figure names another, and the partition's equal those of
-its run ``route_8``. The top
+plan". It describes release 1.1, whose views come from the release rebuild
+``release_1.1`` of both levels (``runs/release_1.1.rst``). Figures come from
+that run unless a figure names another. The top
 keeps the outline of ``route_15`` (360.936 x 119.34 um, 43,074 um2) at
-47.31% utilization, because the outline at 53% could not be routed (plan,
+47.64% utilization, because the outline at 53% could not be routed (plan,
 Outline at 53%). Figures that time or power a register file rest on the
 kit's typical-only SRAM view and are estimates.
 
@@ -32,7 +31,7 @@ outline and pins.
 
    * - edge
      - ports
-     - pins (``release_1.0``)
+     - pins (``release_1.1``)
    * - south
      - ``mN_phy_full_clk``, ``mN_phy_half_clk``, ``mN_phy_rst_n``,
        ``mN_rate_half``, ``mN_rx_data[127:0]``, ``mN_rx_valid``,
@@ -59,7 +58,7 @@ The floor around the block must give the following:
   PHY budgets below apply at the block's pins, so any chip-level wire or
   repeater on a PHY net is the PHY's share.
 - The queue manager faces the north edge, and ``core_clk`` arrives at the
-  middle of that edge (x = 180.6 um in ``release_1.0``).
+  middle of that edge (x = 180.6 um in ``release_1.1``).
 - The chip grid lands on the block's M7 straps from M8. The block draws its
   current through them alone.
 - Chip routing over the block uses M8 and above. The abstract obstructs M1
@@ -85,23 +84,23 @@ reach its own registers with that insertion.
    * - ``core_clk``
      - fabric PLL, shared with the queue manager
      - 1000 ps
-     - 330.3 / 249.1 / 207.3 ps
-     - 357.5 ps, 55.5 ps over 7,335 sinks with the partitions, at SS;
+     - 332.2 / 251.6 / 210.1 ps
+     - 375.8 ps, 80.1 ps over 7,331 sinks with the partitions, at SS;
        limit 595 ps and 100 ps
    * - ``mN_phy_full_clk``
      - PHY module N word clock, 8 GT/s
      - 1000 ps
-     - 280.5 / 211.6 / 174.5 ps from the partition pin (``route_8``)
-     - 287.9 ps, 12.6 ps at SS; limit 350 ps and 80 ps
+     - 277.8 / 209.7 / 173.1 ps from the partition pin
+     - 285.9 ps, 13.2 ps at SS; limit 350 ps and 80 ps
    * - ``mN_phy_half_clk``
      - PHY module N word clock, 4 GT/s
      - 2000 ps
-     - 278.6 / 210.3 / 173.5 ps from the partition pin (``route_8``)
-     - 286.1 ps, 12.6 ps at SS
+     - 277.4 / 209.4 / 172.8 ps from the partition pin
+     - 285.5 ps, 13.2 ps at SS
    * - ``scan_clk``
      - tester
      - 10000 ps
-     - 457.3 / 361.4 / 310.4 ps
+     - 442.9 / 347.7 / 298.3 ps
      -
 
 The module clocks are asynchronous to ``core_clk`` and to each other. At
@@ -142,9 +141,9 @@ asynchronous at the pin. Inside the partition a glitch-free switch passes
 the request through two falling-edge flops of each leg, so one leg stops
 before the other starts and no pulse at the switch output is shorter than a
 high phase of the running leg. The rate-switch run measured 499 ps as the
-shortest pulse, with 5,253 flits sent and released and none lost or
+shortest pulse, with 5,258 flits sent and released and none lost or
 duplicated (``make rate-switch-netlist`` on the partition netlist of
-``release_1.0``, as on ``route_7`` before it).
+``release_1.1``, as on ``release_1.0`` and ``route_7`` before it).
 
 Link training drives the switch in this order:
 
@@ -273,18 +272,19 @@ taken to arrive at the neighbour's registers with the insertion given.
 The PHY clocks reach no register of the top, so the PHY budgets count from
 virtual clocks whose source latency stands for the module clock's insertion
 inside the partition. The top's constraints set it to the partition's
-measured mean module-clock arrival, 280.5, 211.6 and 174.5 ps at SS, TT and
-FF (``route_8``), so the PHY's clock must reach its registers with that
-insertion for the budgets to hold. ``core_clk``
+mean module-clock arrival as measured on ``route_8``, 280.5, 211.6 and
+174.5 ps at SS, TT and FF, so the PHY's clock must reach its registers with
+that insertion for the budgets to hold. ``release_1.1`` measures 277.8,
+209.7 and 173.1 ps (Open items). ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
-Sign-off of ``release_1.0`` met every port budget in every mode. Its worst
-output slack in ``full_rate`` was +239.4 ps for setup (``db_valid``, SS) and
-+40.9 ps for hold (``db_data[162]``, FF). Flat timing
-of both levels in ``release_1.0`` gave +11.9 ps of hold at the PHY receive
-inputs (FF, ``scan_shift``) and +32.7 ps at the sideband outputs (FF,
-``scan_shift``).
+Sign-off of ``release_1.1`` met every port budget in every mode. Its worst
+port slack in ``full_rate``, over every port, was +140.7 ps for setup at SS
+and +34.9 ps for hold at FF (the sign-off columns of
+``runs/handoff_release_1.1.txt``). Flat timing of both levels in
+``release_1.1`` gave +16.2 ps of hold at the PHY receive inputs (FF,
+``scan_shift``) and +35.5 ps at the sideband outputs (FF, ``half_rate``).
 
 Credits and doorbell beats
 --------------------------
@@ -324,15 +324,15 @@ modules at full rate.
      - power
      - run
    * - ``wce_link``, each copy
-     - 11.52 mW (clock 2.34 mW, leakage 0.04 mW)
-     - partition sign-off ``route_8``
+     - 11.54 mW (clock 2.36 mW, leakage 0.04 mW)
+     - partition sign-off ``release_1.1``
    * - ``fakeregfile_128x64``, each of 14
      - 5.52 mW from the kit's typical view (estimate); the plan's figure,
        set in the top's sign-off configuration, is 2.5 mW
-     - top sign-off ``release_1.0``
+     - top sign-off ``release_1.1``
    * - ``wce_top`` in all, the four partitions included
-     - 177.2 mW (estimate)
-     - top sign-off ``release_1.0``
+     - 177.4 mW (estimate)
+     - top sign-off ``release_1.1``
 
 Static IR drop is limited to 2% of each rail for the block, and the drops
 of the two levels add along the path from the top's M7 straps into a
@@ -348,18 +348,18 @@ partition's rails.
      - run
    * - ``wce_top``
      - 1.5%
-     - 1.126% (7.88 mV)
+     - 1.125% (7.87 mV)
      - 1.130% (7.91 mV)
-     - ``release_1.0``
+     - ``release_1.1``
    * - ``wce_link``
      - 0.5%
-     - 0.257% (1.80 mV)
-     - 0.236% (1.65 mV)
-     - ``route_8``
+     - 0.199% (1.39 mV)
+     - 0.198% (1.39 mV)
+     - ``release_1.1``
    * - sum
      - 2%
-     - 1.383%
-     - 1.366%
+     - 1.324%
+     - 1.328%
      -
 
 The chip grid must hold its own drop at the M7 straps within what the chip
@@ -376,11 +376,11 @@ Routing layers
      - supply
      - left to the level above
    * - ``wce_link``
-     - M2 to M6 (M6 0.89 mm of 80.4 mm, ``route_8``)
+     - M2 to M6 (M6 0.42 mm of 81.8 mm, ``release_1.1``)
      - M1 and M2 rails, M5 and M6 straps, pins on M6
      - M7 and up
    * - ``wce_top``
-     - M2 to M7 (M7 9.7 mm of 455.3 mm, ``release_1.0``)
+     - M2 to M7 (M7 9.5 mm of 457.2 mm, ``release_1.1``)
      - M7 straps, M5 straps over the register files
      - M8 and up
 
@@ -437,43 +437,51 @@ clock only the part after its definition point is written, because an STA
 adds the part before it to the port delays itself. Read with the
 partition's netlist and SPEF in OpenSTA, ``full_rate`` at SS gave +39.6 ps
 of setup, as in the partition's sign-off (``route_7``). That reading has not
-been repeated on ``route_8``, whose sign-off gives +39.4 ps.
+been repeated since; the partition's sign-off in ``release_1.1`` gives
++32.2 ps.
 
 ``make handoff-check`` reads the top's abstract and Liberty back into
 OpenROAD and OpenSTA, checks their pins against the netlist, times every
 port from the standalone constraints and compares the slack with sign-off
-(``runs/handoff_release_1.0.txt``). On ``release_1.0`` every pin matches,
+(``runs/handoff_release_1.1.txt``). On ``release_1.1`` every pin matches,
 M1 to M7 are obstructed over the whole outline, and the ports time within
-52.9 ps of sign-off in the functional modes (``db_credit``, SS, because the
-view's arcs fold the block's paths and trees without the 5% derate) and
-within 107.7 ps in ``scan_shift`` (``core_rst_n``, SS). The same run lists
-the largest difference for each group of ports. The PHY ports time within
-0.1 ps of sign-off in both functional modes. In ``scan_shift`` the view is
-optimistic at the inputs, by up to 68.1 ps of hold at ``scan_in`` and
-55.5 ps at ``mN_rx_data`` at SS (44.0 and 33.8 ps at FF), so a user of the
-view should keep that margin at those ports in shift. The Liberty views list
+53.4 ps of sign-off in the functional modes (``db_credit``, SS, because the
+view's arcs fold the block's paths and trees without the 5% derate). In
+``scan_shift`` at SS ``core_rst_n`` times 121.8 ps more optimistic than
+sign-off, over the check's tolerance of 120 ps, so the check fails there
+(107.7 ps in ``release_1.0``). The same run lists the largest difference
+for each group of ports. The PHY ports time within 0.1 ps of sign-off in
+both functional modes. In ``scan_shift`` the view is optimistic at the
+inputs, by up to 62.5 ps of hold at ``scan_in`` and 52.7 ps at
+``mN_rx_data`` at SS (40.2 and 31.9 ps at FF), so a user of the view
+should keep that margin at those ports in shift. The Liberty views list
 ``VDD`` and ``VSS`` as plain inputs without timing, as
 ``write_timing_model`` writes them.
 
 Open items
 ----------
 
-- The top is not signed off. Sign-off of ``release_1.0`` is ``SIGNOFF OPEN``
+- The top is not signed off. Sign-off of ``release_1.1`` is ``SIGNOFF OPEN``
   on the ``parasitics`` check (596 PHY nets, whose ports lie on the
   partitions' own pins, have no top-level wire) and the ``port_buffers``
   item (604 PHY inputs meet their buffers inside the partitions), two rows
-  of the tool that ``route_15`` and ``route_16`` had as well and that a
-  second run on the final databases of ``release_1.0`` gave again
-  (``runs/wce_top/tool_rows_release_1.0.txt``), and on the die-area goal
-  below.
-- The top's utilization is 47.31% against 53% (``release_1.0``), and its
+  of the tool that ``route_15``, ``route_16`` and ``release_1.0`` had as
+  well and that a second run on the final databases of ``release_1.0`` gave
+  again (``runs/wce_top/tool_rows_release_1.0.txt``), and on the die-area
+  goal below.
+- The top's utilization is 47.64% against 53% (``release_1.1``), and its
   die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
   could not be routed (plan, Outline at 53%).
 - The register files are timed and powered from a typical-only view, so
-  the top's setup of +85.1 ps at SS and its power are estimates
-  (``release_1.0``).
+  the top's setup of +63.3 ps at SS and its power are estimates
+  (``release_1.1``).
+- The top's constraints type the partition's module-clock arrival of
+  ``route_8`` (280.5 ps at SS), where ``release_1.1`` measures 277.8 ps, so
+  the PHY budgets count from a latency 2.7 ps later than the partition's
+  registers see (1.4 ps at FF).
 - The hand-off Liberty of the top is optimistic against sign-off at the
-  inputs in ``scan_shift`` (68.1 ps of hold at ``scan_in``, SS), and the
+  inputs in ``scan_shift`` (62.5 ps of hold at ``scan_in`` and 121.8 ps of
+  setup at ``core_rst_n``, SS, over the hand-off check's tolerance), and the
   bounds with ``-ignore_clock_latency`` (resets, ``rate_half``,
   ``scan_out`` in function) cannot be timed on it without the block's
   tree.

@@ -1216,7 +1216,9 @@ the six was applied by hand to a copy of the RTL: ``tie`` failed on the two,
 and every run of the bench passed on the other four. With the extra bench
 the mutants check catches 27 of 30 over all modules and 19 of 20 in control,
 and by the design's own bench alone, which is what binds at a release, 26
-and 18 as before.
+and 18 as before. Sign-off of the release rebuild ``release_1.1`` left 17, 18 and 90 of
+the table and caught 7, so it reads 28 of 30 and 19 of 20 (27 and 18 by the
+design's own bench alone); the check does not say what caught 7.
 
 .. list-table::
    :header-rows: 1

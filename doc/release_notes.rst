@@ -1,6 +1,91 @@
 Magnesite-WCE release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes the FIFO read side of ``wce_link`` and the merge
+control of ``wce_top`` for the failing word-clock run of release 1.0, and
+rebuilds both levels. Everything else is as in release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, commit 1615bd4: on a read the partition's head registers load the
+  entry behind the head, and the merge control skips a read FIFO for two
+  cycles instead of three, so each FIFO can be read every third core cycle
+  (plan, FIFO read rate). No pin changes. Commit 9db78d8 selects the entry
+  behind the head from an array of the four sequence numbers, the same
+  logic in a form that Icarus elaborates.
+- Testbench: ``+ppm0=`` to ``+ppm3=`` move the word clocks' offsets, and
+  ``make bench-ppm`` adds a run with module 0 at +100 ppm.
+- Interface: the four modules together may deliver at most one flit per
+  core cycle (Latency and throughput). Review findings R1 to R4.
+- Partition sign-off configuration: Gray bit 2 of the read pointer is
+  listed under the binary pointer's name, which synthesis keeps for the
+  merged flop (commit e07dcbc).
+- Top flow: a closing setup ECO, ``5_6_setup_eco`` (commit 8e2c221), gives
+  every logic cell on a path under 10 ps at SS its SLVT twin, whose layout
+  has the same outline and pins, so no wire changes.
+
+The release rebuild
+~~~~~~~~~~~~~~~~~~~
+
+Run ``release_1.1`` (``runs/release_1.1.rst``) began at 15:25 UTC from a
+clean clone of commit 1615bd4 with an empty build folder, with ``make
+signoff SIGNOFF_FLAGS="--record -j 12"``:
+
+- The partition's first sign-off failed ``crossings``: the Gray bit 2 flop
+  of the read pointer, merged with binary bit 2, kept the binary name. The
+  listing was added and the partition was signed off again, ``SIGNOFF
+  PASS``, while the top was built.
+- The top's functional ECO read setup -11.7 ps at SS on the register files'
+  read enables (+23.0 ps at global routing). The closing setup ECO was added
+  while the hold ECO ran; the run's ``make`` was stopped after the tie ECO,
+  and ``make top-gds``, the top's sign-off, the own checks and the hand-off
+  followed in the same build folder on commit 8e2c221, every earlier stage
+  kept by its content stamp.
+- ``make four-state`` could not compile the new read side with Icarus. The
+  line was rewritten after the run (commit 9db78d8), and @@RESIGN@@.
+
+A ``make`` of the release commit synthesizes the partition again, because
+that line changed, and so rebuilds both levels. That rebuild was not made.
+
+Results
+~~~~~~~
+
+- ``wce_link``: ``SIGNOFF PASS``, 27 checks; setup +32.2 ps at SS, hold
+  +8.0 ps at FF, die 5,447.6 um2 within its goal of 5,550 um2, IR drop
+  0.20%, 11.54 mW; utilization 59.24%, SLVT 6.78%.
+- ``wce_top``: ``SIGNOFF OPEN``, 26 checks pass; setup +63.3 ps at SS after
+  the setup ECO (estimate: register-file paths), hold +5.4 ps at FF in
+  function and in ``scan_shift``, worst slew 292.5 ps against 320 ps, IR
+  drop 1.13%, 177.4 mW (estimate), no routing or DRC violation, LVS clean;
+  die 43,074 um2, utilization 47.64%, SLVT 7.50% of both levels' cells.
+- The word-clock run: seeds 13 to 16 at 0, -50, -100 and -200 ppm and seed
+  16 with module 0 at +100 ppm, no refusal, lowest window 999 flits per
+  1,000 cycles.
+- @@OWN@@
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and reason.
+
+- ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
+  (``tool:``): the same 596 PHY nets without a top-level wire and 604 PHY
+  inputs whose buffers lie inside the partitions as in release 1.0. Flat
+  timing of both levels stands in for their timing.
+- ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
+  43,074 um2 against 39,000 um2, 47.64% against 53%, for the reason given
+  under release 1.0.
+
+Not a pending row, but open: the closing hold ECO still routes every
+signal net again, the closing setup ECO judges shift hold only through
+sign-off, and the hand-off Liberty of the top is optimistic against
+sign-off at its inputs in ``scan_shift`` (``doc/integration.rst``, Open
+items).
+
 Release 1.0
 -----------
 

@@ -102,3 +102,14 @@ wce_top,release_1.0,hold_eco,full_rate,,,5.4,0,0,,,785f8e5
 wce_top,release_1.0,hold_eco,scan_shift,,,5.4,0,0,,,785f8e5
 wce_top,release_1.0,signoff,full_rate,0.0,0.0,5.4,0,0,3648.3,25052,2e44b0f
 wce_top,release_1.0,signoff,scan_shift,0.0,0.0,5.4,0,0,3648.3,25052,2e44b0f
+wce_link,release_1.1,global_route,full_rate,0.0,0.0,8.0,0,,3099.8,19596,1615bd4
+wce_link,release_1.1,signoff,full_rate,0.0,0.0,8.0,0,0,3105.7,19697,e07dcbc
+wce_top,release_1.1,global_route,full_rate,0.0,0.0,-0.6,0,,29427.6,25260,1615bd4
+wce_top,release_1.1,detail_route,full_rate,,,,0,0,,,1615bd4
+wce_top,release_1.1,shift_eco,scan_shift,0.0,0.0,8.0,0,,29433.3,25356,1615bd4
+wce_top,release_1.1,eco,full_rate,-11.7,-19.9,6.0,0,0,29436.8,25388,1615bd4
+wce_top,release_1.1,hold_eco,full_rate,,,5.4,0,0,,,1615bd4
+wce_top,release_1.1,hold_eco,scan_shift,,,5.4,0,0,,,1615bd4
+wce_top,release_1.1,setup_eco,full_rate,0.0,0.0,5.4,0,,29437.0,25391,8e2c221
+wce_top,release_1.1,signoff,full_rate,0.0,0.0,5.4,0,0,3714.2,25373,8e2c221
+wce_top,release_1.1,signoff,scan_shift,0.0,0.0,5.4,0,0,3714.2,25373,8e2c221
