@@ -46,7 +46,7 @@ signoff SIGNOFF_FLAGS="--record -j 12"``:
   followed in the same build folder on commit 8e2c221, every earlier stage
   kept by its content stamp.
 - ``make four-state`` could not compile the new read side with Icarus. The
-  line was rewritten after the run (commit 9db78d8), and @@RESIGN@@.
+  line was rewritten after the run (commit 9db78d8), and both levels were signed off again on the release databases with that RTL: ``wce_link`` ``SIGNOFF PASS`` (28 checks; its equivalence and RTL checks hold the netlist to the rewritten RTL, and its record check finds every figure of the run unchanged) and ``wce_top`` ``SIGNOFF OPEN`` on the same three items (27 checks pass, the record check among them). The first of these top runs failed ``levels``, because it read the partition's sign-off of the older RTL text.
 
 A ``make`` of the release commit synthesizes the partition again, because
 that line changed, and so rebuilds both levels. That rebuild was not made.
@@ -65,7 +65,14 @@ Results
 - The word-clock run: seeds 13 to 16 at 0, -50, -100 and -200 ppm and seed
   16 with module 0 at +100 ppm, no refusal, lowest window 999 flits per
   1,000 cycles.
-- @@OWN@@
+- Own checks: four-state (on the RTL of 9db78d8), the rate switch (499 ps
+  against a bound of 499 ps, 5,258 flits, none lost), each reset alone on
+  the RTL and the partition's netlist, scan shift (20 chains at the top, 4
+  in the partition), flat timing (+63.3 ps setup, +5.4 ps hold) and the
+  routed trees (``core_clk`` 375.8 ps with 80.1 ps of skew) pass. The
+  hand-off check fails in ``scan_shift`` at SS (``core_rst_n`` 121.8 ps
+  against its 120 ps tolerance), and the top's utilization check fails as
+  before; both are listed.
 
 Open items
 ~~~~~~~~~~
@@ -79,6 +86,9 @@ Each stands in ``signoff/pending`` with its figure and reason.
 - ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
   43,074 um2 against 39,000 um2, 47.64% against 53%, for the reason given
   under release 1.0.
+- ``handoff-check``: in ``scan_shift`` at SS the top's views give
+  ``core_rst_n`` 121.8 ps more setup slack than sign-off, over the check's
+  120 ps tolerance (107.7 ps in release 1.0).
 
 Not a pending row, but open: the closing hold ECO still routes every
 signal net again, the closing setup ECO judges shift hold only through
@@ -185,6 +195,7 @@ Each stands in ``signoff/pending`` with its figure and reason.
   refuses 3 flits in 200,000 core cycles (lowest window 998 flits per 1,000
   cycles), because the merge reads a FIFO at most every fourth cycle. The
   RTL fix is in the plan (Testbench misses) and needs both levels rebuilt.
+  Release 1.1 makes it (plan, FIFO read rate).
 
 Not a pending row, but open: the closing hold ECO's route of the changed
 nets alone did not converge on this top, so each of its routes takes every

@@ -53,7 +53,7 @@ The own check ``make four-state`` could not compile the new read side::
 Icarus 13 does not elaborate a part-select of a packed array element chosen
 by a variable index. The line was rewritten after the run (commit
 9db78d8) to select from an array of the four entries' sequence numbers,
-the same logic, and @@RESIGN@@.
+the same logic, and both levels were signed off again on the release databases with that RTL: ``wce_link`` ``SIGNOFF PASS`` (28 checks; its equivalence and RTL checks hold the netlist to the rewritten RTL, and its record check finds every figure of the run unchanged) and ``wce_top`` ``SIGNOFF OPEN`` on the same three items (27 checks pass, the record check among them). The first of these top runs failed ``levels``, because it read the partition's sign-off of the older RTL text.
 
 Stage times (seconds)
 ---------------------
@@ -151,7 +151,7 @@ Sign-off, from the runs' own output::
      - 8.62%
    * - mutants caught
      - 27 of 30, 17 of 20 in control
-     - 28 of 30, 19 of 20 in control
+     - 28 of 30, 19 of 20 in control (27 of 30 in the second sign-off)
      - 27 of 30, 19 of 20
    * - router violations, DRC
      - 0, 0
@@ -163,7 +163,20 @@ partition grew by 186 cells (19,697 against 19,511), most of them in the
 read side's second select and its buffers, and its worst path is now the
 one from ``flit_read`` into the head registers (review R1).
 
-Own checks: @@OWN@@
+Own checks: the partition's floorplan passes (28 items); the top's fails
+only utilization, listed as pending (64 items pass); four-state passes on
+the RTL of commit 9db78d8 and could not compile that of 1615bd4; the rate
+switch passes on the RTL and on the partition's netlist (499 ps against
+499 ps, 5,258 flits sent and released, none lost); the partition's four
+chains and the top's 20 chains shift; each reset alone passes on the
+partition's netlist (``runs/reset_alone.txt``); flat timing over both
+levels passes in every mode (+63.3 ps setup at SS, +5.4 ps hold at FF;
+``wce_top/flat_timing_release_1.1.txt``); the routed trees pass
+(``core_clk`` 375.8 ps, 80.1 ps of skew; module clocks 285.9 ps, 13.2 ps;
+``wce_top/clock_trees_release_1.1.txt``). ``make handoff`` wrote the views
+of both levels, and ``make handoff-check`` fails in ``scan_shift`` at SS
+(``core_rst_n`` 121.8 ps against 120 ps; ``handoff_release_1.1.txt``),
+listed in ``signoff/pending``.
 
 Not run or not judged here: the closing setup ECO judges hold again in
 function only, so shift hold after it rests on sign-off; a ``make`` of the

@@ -35,7 +35,7 @@ unless the row names another run.
 |---|---|---|---|
 | throughput, sustained workload | at least 990 flits per 1,000 core cycles | 999 | testbench `+test=workload` in the top's sign-off |
 | testbench | every run passes | sign-off bench and gatesim pass on the RTL and the synthesized netlists of both levels (top 24 and 24 items, partition 18 and 24); 18 of 18 in `make bench` with the round-robin tie and the five reset runs (commit 9db78d8) | sign-off bench and gatesim of both levels |
-| mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | top sign-off mutants |
+| mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 27 of 30 in the second sign-off with the rewritten RTL line, where mutant 7 survives again (plan, Mutants that survive) | top sign-off mutants |
 | mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | partition sign-off mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | partition sign-off (see Status) |
@@ -83,10 +83,10 @@ SS, so a closing setup ECO (commit 8e2c221) was added while the hold ECO
 ran, and the run went on from there with the top's finish, sign-off, own
 checks and hand-off. After the run one line of the read side was rewritten
 so that Icarus elaborates it (commit 9db78d8, the same logic), and
-@@RESIGN@@. Because that line changed, a `make` of the release commit
+both levels were signed off again on the release databases with that RTL: `wce_link` SIGNOFF PASS (28 checks; its equivalence and RTL checks hold the netlist to the rewritten RTL, and its record check finds every figure of the run unchanged) and `wce_top` SIGNOFF OPEN on the same three items (27 checks pass, the record check among them). Because that line changed, a `make` of the release commit
 synthesizes the partition again and rebuilds both levels; that rebuild was
-not made. Later commits change only documents, records and the generated
-hand-off files. `.ci/run` passed on a clean clone of commit d8ff29c (429 s)
+not made. Later commits change only documents, records, the generated
+hand-off files and one line of `tb/bench.mk`. `.ci/run` passed on a clean clone of commit d8ff29c (429 s)
 and of commit @@CI@@.
 
 Closed:
@@ -178,7 +178,7 @@ platform in `$FLOW_HOME`, OpenROAD and OpenSTA (`sta`), Yosys with
 | `make check-floorplan-link-final`, `make check-floorplan-top-final` | utilization, channels, pins, chains, routing layers and SLVT share on the routed databases |
 | `make flat-timing`, `make clock-trees` | flat timing of both levels in `sta` with each copy's SPEF, and insertion and skew of the routed trees, from the sign-off outputs |
 | `make four-state`, `make rate-switch`, `make rate-switch-netlist`, `make scan-shift-link-final`, `make scan-shift-top-final` | the project's other own checks |
-| `make bench-ppm`, `make bench-netlist` | the testbench with the four word clocks at 0 to -200 ppm over 200,000 cycles, and the reset runs on the partition's final netlist (not in CI) |
+| `make bench-ppm`, `make bench-netlist` | the testbench with the four word clocks at 0 to -200 ppm over 200,000 cycles and one run with module 0 at +100 ppm, and the reset runs on the partition's final netlist (not in CI) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels from their final databases into `build/handoff`: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC by mode and corner, the PHY black box and the south pin order (the last three also in `handoff/`); the check reads the top's abstract and Liberty back and times its ports against the top's sign-off (not in CI) |
 | `make top-outline-53` | placement and global route of the outline at 53% in a build folder of its own, with `OUTLINE_M6=open` for M6 over the partitions (plan, Outline at 53%) |
 
