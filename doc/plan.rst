@@ -1292,6 +1292,8 @@ levels (90% of lines and branches is the bar; both levels stand at 100%),
 and an RTL change needs a reason from a report, a review or a failing test,
 given in its commit. The layout work since then, the partition's views, the
 top's clock tree and scan clock, its ties and its power grid, changed no
-RTL. One change has been made since, for the failing ``ppm`` run (FIFO read
-rate): commit 1615bd4 changes the FIFO's read side and the merge control,
-and leaves every pin as it was.
+RTL. Two changes have been made since, each for a failing check. Commit
+1615bd4 changes the FIFO's read side and the merge control for the failing
+``ppm`` run (FIFO read rate) and leaves every pin as it was. Commit 9db78d8
+rewrites one line of that read side, with the same logic, because Icarus
+could not elaborate it and ``make four-state`` failed.

@@ -87,7 +87,7 @@ both levels were signed off again on the release databases with that RTL: `wce_l
 synthesizes the partition again and rebuilds both levels; that rebuild was
 not made. Later commits change only documents, records, the generated
 hand-off files and one line of `tb/bench.mk`. `.ci/run` passed on a clean clone of commit d8ff29c (429 s)
-and of commit @@CI@@.
+and of commit 61e2d23 (397 s).
 
 Closed:
 
