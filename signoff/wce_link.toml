@@ -111,10 +111,13 @@ from = ["phy_rst_n"]
 reason = "asynchronous PHY reset, synchronized on both edges into the module clock"
 
 # Bit 2 of the read pointer's Gray code equals bit 2 of the binary pointer,
-# and synthesis keeps one flop for both under either name.
+# and synthesis keeps one flop for both. With the RTL of the release it
+# keeps the name read_gray[2]; with the read side of commit 1615bd4 it kept
+# read_pointer[2]. Every name listed here must start a crossing, so the
+# listing follows the RTL that is built.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray", "u_fifo.u_read.read_pointer[2]", "u_release_pointer.pointer_gray", "u_status.crc_gray", "u_status.refusal_gray", "u_status.window_gray", "u_deskew.aligned"]
+from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray", "u_release_pointer.pointer_gray", "u_status.crc_gray", "u_status.refusal_gray", "u_status.window_gray", "u_deskew.aligned"]
 reason = "Gray-coded FIFO pointers, release pointer and counters, each moving one bit at a time, and the link-up level, through two-flop synchronizers"
 
 [[crossing]]
