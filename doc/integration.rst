@@ -11,11 +11,11 @@ and the test ports on the west and east edges.
 This note gives what the chip needs from the block and what the block needs
 from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
-plan". It describes release 1.1, whose views come from the release rebuild
-``release_1.1`` of both levels (``runs/release_1.1.rst``). Figures come from
+plan". It describes release 1.2, whose views come from the release rebuild
+``release_1.2`` of both levels (``runs/release_1.2.rst``). Figures come from
 that run unless a figure names another. The top
 keeps the outline of ``route_15`` (360.936 x 119.34 um, 43,074 um2) at
-47.64% utilization, because the outline at 53% could not be routed (plan,
+47.52% utilization, because the outline at 53% could not be routed (plan,
 Outline at 53%). Figures that time or power a register file rest on the
 kit's typical-only SRAM view and are estimates.
 
@@ -31,7 +31,7 @@ outline and pins.
 
    * - edge
      - ports
-     - pins (``release_1.1``)
+     - pins (``release_1.2``)
    * - south
      - ``mN_phy_full_clk``, ``mN_phy_half_clk``, ``mN_phy_rst_n``,
        ``mN_rate_half``, ``mN_rx_data[127:0]``, ``mN_rx_valid``,
@@ -58,7 +58,7 @@ The floor around the block must give the following:
   PHY budgets below apply at the block's pins, so any chip-level wire or
   repeater on a PHY net is the PHY's share.
 - The queue manager faces the north edge, and ``core_clk`` arrives at the
-  middle of that edge (x = 180.6 um in ``release_1.1``).
+  middle of that edge (x = 180.6 um in ``release_1.2``).
 - The chip grid lands on the block's M7 straps from M8. The block draws its
   current through them alone.
 - Chip routing over the block uses M8 and above. The abstract obstructs M1
@@ -84,23 +84,23 @@ reach its own registers with that insertion.
    * - ``core_clk``
      - fabric PLL, shared with the queue manager
      - 1000 ps
-     - 332.2 / 251.6 / 210.1 ps
-     - 375.8 ps, 80.1 ps over 7,331 sinks with the partitions, at SS;
+     - 336.5 / 253.1 / 210.2 ps
+     - 363.5 ps, 59.8 ps over 7,331 sinks with the partitions, at SS;
        limit 595 ps and 100 ps
    * - ``mN_phy_full_clk``
      - PHY module N word clock, 8 GT/s
      - 1000 ps
-     - 277.8 / 209.7 / 173.1 ps from the partition pin
-     - 285.9 ps, 13.2 ps at SS; limit 350 ps and 80 ps
+     - 278.4 / 210.2 / 173.6 ps from the partition pin
+     - 284.7 ps, 11.6 ps at SS; limit 350 ps and 80 ps
    * - ``mN_phy_half_clk``
      - PHY module N word clock, 4 GT/s
      - 2000 ps
-     - 277.4 / 209.4 / 172.8 ps from the partition pin
-     - 285.5 ps, 13.2 ps at SS
+     - 277.5 / 209.5 / 172.8 ps from the partition pin
+     - 283.8 ps, 11.6 ps at SS
    * - ``scan_clk``
      - tester
      - 10000 ps
-     - 442.9 / 347.7 / 298.3 ps
+     - 446.3 / 349.2 / 298.5 ps
      -
 
 The module clocks are asynchronous to ``core_clk`` and to each other. At
@@ -143,7 +143,8 @@ before the other starts and no pulse at the switch output is shorter than a
 high phase of the running leg. The rate-switch run measured 499 ps as the
 shortest pulse, with 5,258 flits sent and released and none lost or
 duplicated (``make rate-switch-netlist`` on the partition netlist of
-``release_1.1``, as on ``release_1.0`` and ``route_7`` before it).
+``release_1.2``, as on ``release_1.1``, ``release_1.0`` and ``route_7``
+before it).
 
 Link training drives the switch in this order:
 
@@ -274,17 +275,17 @@ virtual clocks whose source latency stands for the module clock's insertion
 inside the partition. The top's constraints set it to the partition's
 mean module-clock arrival as measured on ``route_8``, 280.5, 211.6 and
 174.5 ps at SS, TT and FF, so the PHY's clock must reach its registers with
-that insertion for the budgets to hold. ``release_1.1`` measures 277.8,
-209.7 and 173.1 ps (Open items). ``core_clk``
+that insertion for the budgets to hold. ``release_1.2`` measures 278.4,
+210.2 and 173.6 ps (Open items). ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
-Sign-off of ``release_1.1`` met every port budget in every mode. Its worst
-port slack in ``full_rate``, over every port, was +140.7 ps for setup at SS
-and +34.9 ps for hold at FF (the sign-off columns of
-``runs/handoff_release_1.1.txt``). Flat timing of both levels in
-``release_1.1`` gave +16.2 ps of hold at the PHY receive inputs (FF,
-``scan_shift``) and +35.5 ps at the sideband outputs (FF, ``half_rate``).
+Sign-off of ``release_1.2`` met every port budget in every mode. Its worst
+port slack in ``full_rate``, over every port, was +160.4 ps for setup at SS
+and +40.8 ps for hold at FF (the sign-off columns of
+``runs/handoff_release_1.2.txt``). Flat timing of both levels in
+``release_1.2`` gave +16.1 ps of hold at the PHY receive inputs (FF,
+``scan_shift``) and +30.6 ps at the sideband outputs (FF, ``scan_shift``).
 
 Credits and doorbell beats
 --------------------------
@@ -324,15 +325,15 @@ modules at full rate.
      - power
      - run
    * - ``wce_link``, each copy
-     - 11.54 mW (clock 2.36 mW, leakage 0.04 mW)
-     - partition sign-off ``release_1.1``
+     - 11.55 mW (clock 2.35 mW, leakage 0.04 mW)
+     - partition sign-off ``release_1.2``
    * - ``fakeregfile_128x64``, each of 14
      - 5.52 mW from the kit's typical view (estimate); the plan's figure,
        set in the top's sign-off configuration, is 2.5 mW
-     - top sign-off ``release_1.1``
+     - top sign-off ``release_1.2``
    * - ``wce_top`` in all, the four partitions included
-     - 177.4 mW (estimate)
-     - top sign-off ``release_1.1``
+     - 177.2 mW (estimate)
+     - top sign-off ``release_1.2``
 
 Static IR drop is limited to 2% of each rail for the block, and the drops
 of the two levels add along the path from the top's M7 straps into a
@@ -350,16 +351,16 @@ partition's rails.
      - 1.5%
      - 1.125% (7.87 mV)
      - 1.130% (7.91 mV)
-     - ``release_1.1``
+     - ``release_1.2``
    * - ``wce_link``
      - 0.5%
-     - 0.199% (1.39 mV)
-     - 0.198% (1.39 mV)
-     - ``release_1.1``
+     - 0.189% (1.32 mV)
+     - 0.183% (1.28 mV)
+     - ``release_1.2``
    * - sum
      - 2%
-     - 1.324%
-     - 1.328%
+     - 1.314%
+     - 1.313%
      -
 
 The chip grid must hold its own drop at the M7 straps within what the chip
@@ -376,11 +377,11 @@ Routing layers
      - supply
      - left to the level above
    * - ``wce_link``
-     - M2 to M6 (M6 0.42 mm of 81.8 mm, ``release_1.1``)
+     - M2 to M6 (M6 0.75 mm of 81.2 mm, ``release_1.2``)
      - M1 and M2 rails, M5 and M6 straps, pins on M6
      - M7 and up
    * - ``wce_top``
-     - M2 to M7 (M7 9.5 mm of 457.2 mm, ``release_1.1``)
+     - M2 to M7 (M7 10.3 mm of 455.6 mm, ``release_1.2``)
      - M7 straps, M5 straps over the register files
      - M8 and up
 
@@ -437,51 +438,69 @@ clock only the part after its definition point is written, because an STA
 adds the part before it to the port delays itself. Read with the
 partition's netlist and SPEF in OpenSTA, ``full_rate`` at SS gave +39.6 ps
 of setup, as in the partition's sign-off (``route_7``). That reading has not
-been repeated since; the partition's sign-off in ``release_1.1`` gives
-+32.2 ps.
+been repeated since; the partition's sign-off in ``release_1.2`` gives
++19.4 ps.
 
 ``make handoff-check`` reads the top's abstract and Liberty back into
 OpenROAD and OpenSTA, checks their pins against the netlist, times every
 port from the standalone constraints and compares the slack with sign-off
-(``runs/handoff_release_1.1.txt``). On ``release_1.1`` every pin matches,
+(``runs/handoff_release_1.2.txt``). On ``release_1.2`` every pin matches,
 M1 to M7 are obstructed over the whole outline, and the ports time within
-53.4 ps of sign-off in the functional modes (``db_credit``, SS, because the
-view's arcs fold the block's paths and trees without the 5% derate). In
-``scan_shift`` at SS ``core_rst_n`` times 121.8 ps more optimistic than
-sign-off, over the check's tolerance of 120 ps, so the check fails there
-(107.7 ps in ``release_1.0``). The same run lists the largest difference
-for each group of ports. The PHY ports time within 0.1 ps of sign-off in
-both functional modes. In ``scan_shift`` the view is optimistic at the
-inputs, by up to 62.5 ps of hold at ``scan_in`` and 52.7 ps at
-``mN_rx_data`` at SS (40.2 and 31.9 ps at FF), so a user of the view
-should keep that margin at those ports in shift. The Liberty views list
-``VDD`` and ``VSS`` as plain inputs without timing, as
-``write_timing_model`` writes them.
+54.1 ps of sign-off in the functional modes (``db_credit``, SS) and within
+117.5 ps in ``scan_shift`` (``core_rst_n``, SS), inside the check's
+tolerances of 60 and 120 ps, so the check passes. It failed on
+``release_1.1``, where ``core_rst_n`` timed 121.8 ps optimistic (107.7 ps
+in ``release_1.0``). The same run lists the largest difference for each
+group of ports. The PHY ports time within 0.1 ps of sign-off in both
+functional modes.
+
+The views' setup and hold arcs carry no on-chip variation of the block's
+own paths: ``write_timing_model`` leaves set derates out of its arcs (a
+view of ``release_1.1`` written with the sign-off derates set came out the
+same, line for line, but for its header). A cell-delay derate that a user
+sets on the view scales its delay arcs; its setup and hold arcs fold the
+data path less the clock path, so no single check derate gives back 5% of
+each. Where a port's check
+runs through a long path inside the block, the view is optimistic by about
+5% of that path and of the block's clock tree. On the worst ``core_rst_n``
+path of ``release_1.1`` in ``scan_shift`` at SS (through the reset bypass
+into ``gen_boundary[3].u_boundary.head_seq[6]``, 998 ps from the pin), a
+session of sign-off's database with the derate set to 1 read 94.2 ps more
+slack; the rest of the 121.8 ps was the constraints' mean scan-clock
+arrival against sign-off's reference register (10.2 ps), the view's arc
+(10.7 ps) and the input pin's delay (6.7 ps). In ``scan_shift`` the view
+is also optimistic at the inputs by up to 65.1 ps of hold at ``scan_in``
+and 52.6 ps at ``mN_rx_data`` at SS (41.5 and 32.2 ps at FF). A user of
+the view should keep these margins at those ports, or time the block from
+its netlist and SPEF. The Liberty views list ``VDD`` and ``VSS`` as plain
+inputs without timing, as ``write_timing_model`` writes them.
 
 Open items
 ----------
 
-- The top is not signed off. Sign-off of ``release_1.1`` is ``SIGNOFF OPEN``
+- The top is not signed off. Sign-off of ``release_1.2`` is ``SIGNOFF OPEN``
   on the ``parasitics`` check (596 PHY nets, whose ports lie on the
   partitions' own pins, have no top-level wire) and the ``port_buffers``
-  item (604 PHY inputs meet their buffers inside the partitions), two rows
-  of the tool that ``route_15``, ``route_16`` and ``release_1.0`` had as
-  well and that a second run on the final databases of ``release_1.0`` gave
-  again (``runs/wce_top/tool_rows_release_1.0.txt``), and on the die-area
-  goal below.
-- The top's utilization is 47.64% against 53% (``release_1.1``), and its
+  item (606 PHY inputs meet their buffers inside the partitions), two rows
+  of the tool that ``route_15``, ``route_16``, ``release_1.0`` and
+  ``release_1.1`` had as well and that a second run on the final databases
+  of ``release_1.0`` gave again (``runs/wce_top/tool_rows_release_1.0.txt``),
+  and on the die-area goal below.
+- The top's utilization is 47.52% against 53% (``release_1.2``), and its
   die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
   could not be routed (plan, Outline at 53%).
 - The register files are timed and powered from a typical-only view, so
-  the top's setup of +63.3 ps at SS and its power are estimates
-  (``release_1.1``).
+  the top's setup of +64.6 ps at SS and its power are estimates
+  (``release_1.2``).
 - The top's constraints type the partition's module-clock arrival of
-  ``route_8`` (280.5 ps at SS), where ``release_1.1`` measures 277.8 ps, so
-  the PHY budgets count from a latency 2.7 ps later than the partition's
-  registers see (1.4 ps at FF).
+  ``route_8`` (280.5 ps at SS), where ``release_1.2`` measures 278.4 ps, so
+  the PHY budgets count from a latency 2.1 ps later than the partition's
+  registers see (0.9 ps at FF).
 - The hand-off Liberty of the top is optimistic against sign-off at the
-  inputs in ``scan_shift`` (62.5 ps of hold at ``scan_in`` and 121.8 ps of
-  setup at ``core_rst_n``, SS, over the hand-off check's tolerance), and the
+  inputs in ``scan_shift`` (65.1 ps of hold at ``scan_in`` and 117.5 ps of
+  setup at ``core_rst_n``, SS, 2.5 ps inside the hand-off check's
+  tolerance, over it by 1.8 ps in ``release_1.1``), because its arcs carry
+  no derate of the block's own paths (Hand-off views), and the
   bounds with ``-ignore_clock_latency`` (resets, ``rate_half``,
   ``scan_out`` in function) cannot be timed on it without the block's
   tree.

@@ -1217,10 +1217,12 @@ and every run of the bench passed on the other four. With the extra bench
 the mutants check catches 27 of 30 over all modules and 19 of 20 in control,
 and by the design's own bench alone, which is what binds at a release, 26
 and 18 as before. Sign-off of the release rebuild ``release_1.1`` left 17, 18 and 90 of
-the table and reported 7 caught, so it read 28 of 30 and 19 of 20. The
-second sign-off on the same databases, with the rewritten line of the read
-side, left 7 as well (27 of 30). The check does not say what caught 7 in
-the first run, and the argument in the table stands.
+the table and reported 7 proved equivalent, and read 28 of 30 and 19 of 20. The second sign-off
+on the same databases, with the rewritten line of the read side, left 7 as
+well (27 of 30), and so did the release rebuild ``release_1.2`` (27 of 30
+and 19 of 20; 26 and 18 by the design's own bench alone). The check does
+not say why it proved 7 equivalent in one run and not in the others; the
+argument in the table stands.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,87 @@
 Magnesite-WCE release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 rebuilt once, with no flow stage failed or run
+twice, from a clean clone of the RTL that release 1.1 was signed off with
+at its end: the FIFO
+read side of commit 1615bd4 in the form of commit 9db78d8, which Icarus
+elaborates. No RTL, constraint or flow script changed.
+
+What changed
+~~~~~~~~~~~~
+
+- Partition sign-off configuration, commit 8ae4823: synthesis of the
+  rewritten read side keeps the merged Gray and binary bit 2 of the read
+  pointer as ``read_gray[2]`` again, so the name ``read_pointer[2]``,
+  listed for release 1.1, started no crossing and leaves the listing.
+- Records of the rebuild, the generated hand-off files and the documents.
+
+The release rebuild
+~~~~~~~~~~~~~~~~~~~
+
+Run ``release_1.2`` (``runs/release_1.2.rst``) began at 20:05 UTC from a
+clean clone of commit befb6ff with an empty build folder: ``make signoff
+SIGNOFF_FLAGS="--record -j 12"`` (3 h 15 min), then ``make handoff
+HANDOFF_TOP_RUN=release_1.2 HANDOFF_LINK_RUN=release_1.2`` and ``make
+handoff-check`` (9 min). No flow stage failed or ran twice. The partition's
+first sign-off failed ``crossings`` on the listed name above; after commit
+8ae4823 it was signed off again on the same build, ``SIGNOFF PASS``, before
+the top's sign-off, which reads it. Since the sign-off configuration is no
+input of any flow stage, a ``make`` of the release commit from an empty
+folder runs the same stages; that second build was not made. ``make
+bench``, ``make bench-ppm`` and ``make bench-netlist`` ran on the same
+clone beside the flow and passed.
+
+Results
+~~~~~~~
+
+- ``wce_link``: ``SIGNOFF PASS``, 27 checks; setup +19.4 ps at SS, hold
+  +6.5 ps at FF, die 5,447.6 um2 within its goal of 5,550 um2, IR drop
+  0.19%, 11.55 mW; utilization 59.17%, SLVT 7.50%.
+- ``wce_top``: ``SIGNOFF OPEN``, 26 checks pass; setup +64.6 ps at SS
+  (estimate: register-file paths; the closing setup ECO had nothing to
+  swap), hold +5.5 ps at FF in function and in ``scan_shift``, worst slew
+  297.6 ps against 320 ps, IR drop 1.13%, 177.2 mW (estimate), no routing
+  or DRC violation, LVS clean; die 43,074 um2, utilization 47.52%, SLVT
+  8.05% of both levels' cells.
+- Targets met: throughput (999 flits per 1,000 cycles), testbench, mutant
+  and coverage bars at both levels, the partition's sign-off, die,
+  utilization and IR share, every timing, slew, clock and IR limit of the
+  top in every mode and corner, flat timing (+33.2 ps setup inside a
+  partition, +5.5 ps hold) and the routed trees (``core_clk`` 363.5 ps with
+  59.8 ps of skew), channels, SLVT share, the rate switch (499 ps against a
+  bound of 499 ps, 5,258 flits, none lost), the word-clock runs (no
+  refusal, lowest window 999), each reset alone on the RTL and the
+  partition's netlist, scan shift (20 chains at the top, 4 in the
+  partition), four-state, and the hand-off check (``core_rst_n`` 117.5 ps
+  against its 120 ps tolerance in shift, 54.1 ps of 60 ps in function).
+  The README lists each with its figure.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and reason.
+
+- ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
+  (``tool:``): the same 596 PHY nets without a top-level wire, and 606 PHY
+  inputs (604 in release 1.1) whose buffers lie inside the partitions.
+  Flat timing of both levels stands in for their timing.
+- ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
+  43,074 um2 against 39,000 um2, 47.52% against 53%, for the reason given
+  under release 1.0.
+
+The hand-off check's row of release 1.1 is gone, because the check passes
+on this rebuild, by 2.5 ps. The views' arcs carry no derate of the block's
+own paths, which is most of that difference (``doc/integration.rst``,
+Hand-off views), so the check can fail again on another build. Not a
+pending row, but open as well: the closing hold ECO still routes every
+signal net again, the closing setup ECO judges shift hold only through
+sign-off, and the top's constraints type the partition's module-clock
+arrival of ``route_8`` (280.5 ps at SS, 278.4 ps measured).
+
 Release 1.1
 -----------
 

@@ -113,3 +113,14 @@ wce_top,release_1.1,hold_eco,scan_shift,,,5.4,0,0,,,1615bd4
 wce_top,release_1.1,setup_eco,full_rate,0.0,0.0,5.4,0,,29437.0,25391,8e2c221
 wce_top,release_1.1,signoff,full_rate,0.0,0.0,5.4,0,0,3714.2,25373,8e2c221
 wce_top,release_1.1,signoff,scan_shift,0.0,0.0,5.4,0,0,3714.2,25373,8e2c221
+wce_link,release_1.2,global_route,full_rate,0.0,0.0,8.0,0,,3095.0,19563,befb6ff
+wce_link,release_1.2,signoff,full_rate,0.0,0.0,6.5,0,0,3102.3,19687,8ae4823
+wce_top,release_1.2,global_route,full_rate,0.0,0.0,-1.0,0,,29387.6,24866,befb6ff
+wce_top,release_1.2,detail_route,full_rate,,,,0,0,,,befb6ff
+wce_top,release_1.2,shift_eco,scan_shift,0.0,0.0,8.0,0,,29394.1,24977,befb6ff
+wce_top,release_1.2,eco,full_rate,0.0,0.0,5.5,0,0,29398.6,25009,befb6ff
+wce_top,release_1.2,hold_eco,full_rate,,,5.5,0,0,,,befb6ff
+wce_top,release_1.2,hold_eco,scan_shift,,,5.5,0,0,,,befb6ff
+wce_top,release_1.2,setup_eco,full_rate,0.0,0.0,5.5,0,,29398.6,25009,befb6ff
+wce_top,release_1.2,signoff,full_rate,0.0,0.0,5.5,0,0,3675.8,24991,befb6ff
+wce_top,release_1.2,signoff,scan_shift,0.0,0.0,5.5,0,0,3675.8,24991,befb6ff

@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/half_rate.sdc on partition run release_1.1, corner FF.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/half_rate.sdc on partition run release_1.2, corner FF.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -41,26 +41,26 @@ set_load 10 [all_outputs]
 set_propagated_clock [get_clocks {phy_full phy_half core_clk phy_half_mux}]
 
 # PHY INTERFACE
-# phy_half_mux: mean register arrival 172.8 ps at FF, measured with mean_clock_arrival on partition run release_1.1.
-# Of these, 82.6 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
-# adds to the port delays of a generated clock itself, so 90.2 ps are written.
+# phy_half_mux: mean register arrival 172.8 ps at FF, measured with mean_clock_arrival on partition run release_1.2.
+# Of these, 82.5 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
+# adds to the port delays of a generated clock itself, so 90.3 ps are written.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock phy_half_mux -max 890.2 [get_ports {rx_data[*] rx_valid}]
-set_input_delay -clock phy_half_mux -min 130.2 [get_ports {rx_data[*] rx_valid}]
-set_output_delay -clock phy_half_mux -max 709.8 [get_ports {sideband[*]}]
-set_output_delay -clock phy_half_mux -min -90.2 [get_ports {sideband[*]}]
+set_input_delay -clock phy_half_mux -max 890.3 [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock phy_half_mux -min 130.3 [get_ports {rx_data[*] rx_valid}]
+set_output_delay -clock phy_half_mux -max 709.7 [get_ports {sideband[*]}]
+set_output_delay -clock phy_half_mux -min -90.3 [get_ports {sideband[*]}]
 
 # CORE INTERFACE
 # Both sides of every north pin are registers, so the period is split
 # evenly between the partition and the top.
-# core_clk: mean register arrival 109.5 ps at FF, measured with mean_clock_arrival on partition run release_1.1.
+# core_clk: mean register arrival 110.5 ps at FF, measured with mean_clock_arrival on partition run release_1.2.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock core_clk -max 609.5 [get_ports {rel_ptr[*] flit_read}]
-set_input_delay -clock core_clk -min 109.5 [get_ports {rel_ptr[*] flit_read}]
-set_output_delay -clock core_clk -max 390.5 [get_ports {head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
-set_output_delay -clock core_clk -min -109.5 [get_ports {head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
+set_input_delay -clock core_clk -max 610.5 [get_ports {rel_ptr[*] flit_read}]
+set_input_delay -clock core_clk -min 110.5 [get_ports {rel_ptr[*] flit_read}]
+set_output_delay -clock core_clk -max 389.5 [get_ports {head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
+set_output_delay -clock core_clk -min -110.5 [get_ports {head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
 
 # CROSSINGS
 # Gray pointers, the release pointer, the FIFO words and the synchronized

@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/scan_shift.sdc on partition run release_1.1, corner FF.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/scan_shift.sdc on partition run release_1.2, corner FF.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -32,17 +32,17 @@ set_propagated_clock [get_clocks scan_clk]
 # TEST INTERFACE
 # The tester drives and samples every pin on scan_clk, with half a period
 # on each side.
-# scan_clk: mean register arrival 139.7 ps at FF, measured with mean_clock_arrival on partition run release_1.1.
+# scan_clk: mean register arrival 139.6 ps at FF, measured with mean_clock_arrival on partition run release_1.2.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock scan_clk -max 5139.7 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 139.7 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 4860.3 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min -139.7 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 5139.6 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 139.6 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 4860.4 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min -139.6 [get_ports {scan_out[*]}]
 
 # In test mode the resets follow their pins, so they are timed like the
 # functional pins, which reach the flops' data inputs during shift too.
-set_input_delay -clock scan_clk -max 5139.7 [get_ports {rx_data[*] rx_valid rel_ptr[*] flit_read rate_half phy_rst_n core_rst_n}]
-set_input_delay -clock scan_clk -min 139.7 [get_ports {rx_data[*] rx_valid rel_ptr[*] flit_read rate_half phy_rst_n core_rst_n}]
-set_output_delay -clock scan_clk -max 4860.3 [get_ports {sideband[*] head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
-set_output_delay -clock scan_clk -min -139.7 [get_ports {sideband[*] head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
+set_input_delay -clock scan_clk -max 5139.6 [get_ports {rx_data[*] rx_valid rel_ptr[*] flit_read rate_half phy_rst_n core_rst_n}]
+set_input_delay -clock scan_clk -min 139.6 [get_ports {rx_data[*] rx_valid rel_ptr[*] flit_read rate_half phy_rst_n core_rst_n}]
+set_output_delay -clock scan_clk -max 4860.4 [get_ports {sideband[*] head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
+set_output_delay -clock scan_clk -min -139.6 [get_ports {sideband[*] head_valid head_seq[*] flit_data[*] crc_errors[*] refusals[*] window_errors[*] rate_is_half link_up}]
