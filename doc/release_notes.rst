@@ -30,8 +30,13 @@ handoff-check`` (9 min). No flow stage failed or ran twice. The partition's
 first sign-off failed ``crossings`` on the listed name above; after commit
 8ae4823 it was signed off again on the same build, ``SIGNOFF PASS``, before
 the top's sign-off, which reads it. Since the sign-off configuration is no
-input of any flow stage, a ``make`` of the release commit from an empty
-folder runs the same stages; that second build was not made. ``make
+input of any flow stage, a ``make`` of the release commit runs the same
+stages: on commit 35651e6, in the release folder, ``make link-signoff
+top-signoff`` kept all 73 flow stages by their content stamps and signed
+off both levels again with every figure but the bench's
+simulation time unchanged (``wce_link`` ``SIGNOFF
+PASS``, 28 checks with the record check; ``wce_top`` ``SIGNOFF OPEN``, 27
+pass). A second build from an empty folder was not made. ``make
 bench``, ``make bench-ppm`` and ``make bench-netlist`` ran on the same
 clone beside the flow and passed.
 

@@ -41,7 +41,8 @@ link-signoff`` (exit 2): it ran the partition's sign-off once, before the
 fix. Every other step of it passed or is listed below. A ``make`` of commit
 8ae4823 or later from an empty build folder runs the same stages, since no
 stage input changed, and its partition sign-off reads the corrected
-listing; that second build was not made.
+listing. That build was not made; the repeat on the release records below
+kept every stage in the release folder and signed off both levels again.
 
 Beside the flow, on the same clone, ``make bench`` (18 runs), ``make
 bench-ppm`` (5 runs) and ``make bench-netlist`` (the five reset runs on
@@ -181,3 +182,18 @@ time within 54.1 ps of sign-off (tolerance 60 ps), the PHY ports within
 0.1 ps; in ``scan_shift`` at SS the views give ``core_rst_n`` 117.5 ps
 more setup slack than sign-off, 2.5 ps inside the 120 ps tolerance (121.8
 ps in ``release_1.1``, where the check failed).
+
+Repeat on the release records
+-----------------------------
+
+On commit 35651e6, in the same build folder, ``make link-signoff
+top-signoff SIGNOFF_FLAGS="-j 8"`` kept every one of the 73 flow stages
+that it reached by its content stamp, ran no stage, and signed off both
+levels again in 1,650 s::
+
+    SIGNOFF PASS wce_link: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN wce_top (not signed off): 27 passed; open: parasitics, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The 28th and 27th check is ``record``, which compares the run's figures
+with ``runs/signoff.csv`` of the rebuild; every figure of both reports
+equals the rebuild's but the bench's simulation time.

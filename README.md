@@ -82,11 +82,16 @@ the read side of release 1.1, and synthesis of the rewritten line keeps
 `read_gray[2]` again. Commit 8ae4823 takes the name out, and the partition
 was signed off again on the same build (SIGNOFF PASS, 27 checks) before
 the top's sign-off, which reads it. The sign-off configuration is no
-input of a flow stage, so a `make` of the release commit from an empty
-folder runs the same stages; that second build was not made. Later
+input of a flow stage, so a `make` of the release commit runs the same
+stages: on commit 35651e6, in the release folder, `make link-signoff
+top-signoff` kept all 73 flow stages by their content stamps and signed
+off both levels again with every figure but the bench's
+simulation time unchanged (`wce_link` SIGNOFF PASS,
+28 checks with the record check; `wce_top` SIGNOFF OPEN, 27 pass). A
+second build from an empty folder was not made. Later
 commits change only documents, run records and the generated hand-off
 files. `.ci/run` passed on a clean clone of commit 61e2d23 (397 s) and of
-the release commit (see the release notes).
+commit 35651e6, the release records (446 s).
 
 Closed:
 
