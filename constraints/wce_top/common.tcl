@@ -21,10 +21,12 @@ foreach module {0 1 2 3} {
 # Mean module-clock arrival inside the partition, in ps, for each corner. It
 # is the mean register arrival of phy_full_mux from the partition's pin,
 # measured with mean_clock_arrival on the routed partition and its SPEF
-# (partition run route_8, final reports), and the half leg lies within 1 ps
-# of it. The budget used before the tree was 310 ps at the slow corner
-# (350 ps insertion less half of the 80 ps skew).
-set partition_clock_arrival {slow 280.5 typical 211.6 fast 174.5}
+# (partition run release_1.2, the hand-off's measurement and sign-off's
+# clock_arrival figures), and the half leg lies within 1 ps of it. The
+# hand-off stops where a measurement differs from these by more than 1 ps.
+# The budget used before the tree was 310 ps at the slow corner (350 ps
+# insertion less half of the 80 ps skew).
+set partition_clock_arrival {slow 278.4 typical 210.2 fast 173.6}
 
 # The flow times the slow corner alone.
 set role slow

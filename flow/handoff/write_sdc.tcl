@@ -177,7 +177,13 @@ $replay eval {
     lappend ::lines $note "# as typed in constraints/wce_top/common.tcl from mean_clock_arrival on the routed partition."
     foreach clock {phy_full_mux phy_half_mux} {
       if {[dict exists $::partition_arrival $clock]} {
-        lappend ::lines "# This hand-off measured $clock at [dict get $::partition_arrival $clock] ps on partition run [dict get $::partition_arrival run]."
+        set measured [dict get $::partition_arrival $clock]
+        lappend ::lines "# This hand-off measured $clock at $measured ps on partition run [dict get $::partition_arrival run]."
+        # A typed figure that no longer follows the partition makes every PHY
+        # budget at the top count from the wrong edge.
+        if {abs($value - $measured) > 1.0} {
+          error "hand-off: the top's typed module-clock arrival $value ps at $::corner differs from the partition's measured $clock, $measured ps, by more than 1 ps (constraints/wce_top/common.tcl)"
+        }
       }
     }
     line set_clock_latency $args
