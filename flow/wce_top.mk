@@ -81,7 +81,7 @@ top-groute: top-cts
 	@grep -qx 'overflow=0' $(TOP_BUILD)/reports/global_route.figures || \
 	  { echo "top-groute: global route overflows, see $(TOP_BUILD)/wce_top_congestion.png"; exit 1; }
 
-# DETAILED ROUTE, SHIFT HOLD ECO, FUNCTIONAL ECO, CLOSING HOLD, TIE AND SETUP ECOS ON THE ROUTED WIRES
+# DETAILED ROUTE, SHIFT HOLD ECO, FUNCTIONAL ECO, CLOSING HOLD, TIE, SETUP AND SLEW ECOS ON THE ROUTED WIRES
 top-route: top-groute
 	$(call top_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
 	$(call top_stage,5_3_shift_eco,shift_eco.tcl,5_2_detail_route.odb,5_3_shift_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
@@ -89,12 +89,13 @@ top-route: top-groute
 	$(call top_stage,5_4_hold_eco,hold_eco.tcl,5_3_eco.odb,5_4_hold_eco.odb,flow/wce_top/hold_round.tcl flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
 	$(call top_stage,5_5_tie_eco,tie_eco.tcl,5_4_hold_eco.odb,5_5_tie_eco.odb,flow/eco/eco_round.tcl)
 	$(call top_stage,5_6_setup_eco,setup_eco.tcl,5_5_tie_eco.odb,5_6_setup_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
+	$(call top_stage,5_7_slew_eco,slew_eco.tcl,5_6_setup_eco.odb,5_7_slew_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
 
 # FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
 top-final: top-route
 	FLOW_THREADS=$(TOP_THREADS) flow/common/stage.sh -n top-6_1_finish -s $(TOP_STAMPS)/6_1_finish -l $(TOP_LOGS)/6_1_finish.log \
 	  -o $(TOP_BUILD)/final.odb -o $(TOP_BUILD)/final.def -o $(TOP_BUILD)/final.v -o $(TOP_BUILD)/final.spef \
-	  -i $(TOP_BUILD)/5_6_setup_eco.odb -i flow/wce_top/finish.tcl $(addprefix -i ,$(TOP_COMMON) $(TOP_VIEW_FILES)) -- \
+	  -i $(TOP_BUILD)/5_7_slew_eco.odb -i flow/wce_top/finish.tcl $(addprefix -i ,$(TOP_COMMON) $(TOP_VIEW_FILES)) -- \
 	  $(TOP_OPENROAD) flow/wce_top/finish.tcl
 	for mode in full_rate half_rate scan_shift; do for corner in SS FF; do \
 	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE=final \

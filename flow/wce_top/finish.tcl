@@ -1,6 +1,6 @@
 source flow/wce_top/session.tcl
 
-open_design $build_dir/5_6_setup_eco.odb SS
+open_design $build_dir/5_7_slew_eco.odb SS
 
 # FILL
 # The pin-edge blockages kept cells away while they were placed. They go
