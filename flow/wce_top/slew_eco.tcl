@@ -51,22 +51,24 @@ proc split_slow_inputs {pins} {
     lassign $entry name slew
     set split [string last / $name]
     set load [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    set net [[$load findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    set input [$load findITerm [string range $name [expr {$split + 1}] end]]
+    set net [$input getNet]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver $iterm
       }
     }
     if {$driver eq ""} {
-      error "slew ECO: no driving cell on [$net getName] for $name"
+      error "slew ECO: no driving pin on [$net getName] for $name"
     }
-    lassign [$driver getLocation] dx dy
-    lassign [$load getLocation] lx ly
+    # Pin centres, since a partition's origin lies far from its pins.
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$input getAvgXY] found lx ly
     set x [expr {($dx + $lx) / 2.0 / $dbu}]
     set y [expr {($dy + $ly) / 2.0 / $dbu}]
     incr count
-    puts [format "slew ECO: %s reads %.1f ps, buffer %d at (%.1f, %.1f) from %s" $name $slew $count $x $y [$driver getName]]
+    puts [format "slew ECO: %s reads %.1f ps, buffer %d at (%.1f, %.1f) from %s" $name $slew $count $x $y [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins [get_pins $name] \
       -location [list $x $y] -buffer_name slew_eco_$count -net_name slew_eco_net_$count
   }
