@@ -11,11 +11,11 @@ and the test ports on the west and east edges.
 This note gives what the chip needs from the block and what the block needs
 from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
-plan". It describes release 1.2, whose views come from the release rebuild
-``release_1.2`` of both levels (``runs/release_1.2.rst``). Figures come from
+plan". It describes release 1.3, whose views come from the release rebuild
+``release_1.3`` of both levels (``runs/release_1.3.rst``). Figures come from
 that run unless a figure names another. The top
 keeps the outline of ``route_15`` (360.936 x 119.34 um, 43,074 um2) at
-47.52% utilization, because the outline at 53% could not be routed (plan,
+47.51% utilization, because the outline at 53% could not be routed (plan,
 Outline at 53%). Figures that time or power a register file rest on the
 kit's typical-only SRAM view and are estimates.
 
@@ -31,7 +31,7 @@ outline and pins.
 
    * - edge
      - ports
-     - pins (``release_1.2``)
+     - pins (``release_1.3``)
    * - south
      - ``mN_phy_full_clk``, ``mN_phy_half_clk``, ``mN_phy_rst_n``,
        ``mN_rate_half``, ``mN_rx_data[127:0]``, ``mN_rx_valid``,
@@ -58,7 +58,7 @@ The floor around the block must give the following:
   PHY budgets below apply at the block's pins, so any chip-level wire or
   repeater on a PHY net is the PHY's share.
 - The queue manager faces the north edge, and ``core_clk`` arrives at the
-  middle of that edge (x = 180.6 um in ``release_1.2``).
+  middle of that edge (x = 180.6 um in ``release_1.3``).
 - The chip grid lands on the block's M7 straps from M8. The block draws its
   current through them alone.
 - Chip routing over the block uses M8 and above. The abstract obstructs M1
@@ -84,8 +84,8 @@ reach its own registers with that insertion.
    * - ``core_clk``
      - fabric PLL, shared with the queue manager
      - 1000 ps
-     - 336.5 / 253.1 / 210.2 ps
-     - 363.5 ps, 59.8 ps over 7,331 sinks with the partitions, at SS;
+     - 335.1 / 251.8 / 208.7 ps
+     - 357.8 ps, 57.0 ps over 7,331 sinks with the partitions, at SS;
        limit 595 ps and 100 ps
    * - ``mN_phy_full_clk``
      - PHY module N word clock, 8 GT/s
@@ -100,7 +100,7 @@ reach its own registers with that insertion.
    * - ``scan_clk``
      - tester
      - 10000 ps
-     - 446.3 / 349.2 / 298.5 ps
+     - 440.9 / 344.0 / 293.6 ps
      -
 
 The module clocks are asynchronous to ``core_clk`` and to each other. At
@@ -143,8 +143,8 @@ before the other starts and no pulse at the switch output is shorter than a
 high phase of the running leg. The rate-switch run measured 499 ps as the
 shortest pulse, with 5,258 flits sent and released and none lost or
 duplicated (``make rate-switch-netlist`` on the partition netlist of
-``release_1.2``, as on ``release_1.1``, ``release_1.0`` and ``route_7``
-before it).
+``release_1.3``, as on ``release_1.2``, ``release_1.1``, ``release_1.0``
+and ``route_7`` before it).
 
 Link training drives the switch in this order:
 
@@ -273,19 +273,21 @@ taken to arrive at the neighbour's registers with the insertion given.
 The PHY clocks reach no register of the top, so the PHY budgets count from
 virtual clocks whose source latency stands for the module clock's insertion
 inside the partition. The top's constraints set it to the partition's
-mean module-clock arrival as measured on ``route_8``, 280.5, 211.6 and
-174.5 ps at SS, TT and FF, so the PHY's clock must reach its registers with
-that insertion for the budgets to hold. ``release_1.2`` measures 278.4,
-210.2 and 173.6 ps (Open items). ``core_clk``
+mean module-clock arrival as measured on ``release_1.2``, 278.4, 210.2 and
+173.6 ps at SS, TT and FF (the partition of ``release_1.3`` is the same
+layout), so the PHY's clock must reach its registers with that insertion
+for the budgets to hold. The half-rate leg arrives within 1 ps of it, and
+``make handoff`` stops where the typed figures and the measurement differ
+by more than 1 ps. ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
-Sign-off of ``release_1.2`` met every port budget in every mode. Its worst
-port slack in ``full_rate``, over every port, was +160.4 ps for setup at SS
-and +40.8 ps for hold at FF (the sign-off columns of
-``runs/handoff_release_1.2.txt``). Flat timing of both levels in
-``release_1.2`` gave +16.1 ps of hold at the PHY receive inputs (FF,
-``scan_shift``) and +30.6 ps at the sideband outputs (FF, ``scan_shift``).
+Sign-off of ``release_1.3`` met every port budget in every mode. Its worst
+port slack in ``full_rate``, over every port, was +158.6 ps for setup at SS
+and +41.4 ps for hold at FF (the sign-off columns of
+``runs/handoff_release_1.3.txt``). Flat timing of both levels in
+``release_1.3`` gave +22.3 ps of hold at the PHY receive inputs (FF,
+``scan_shift``) and +33.9 ps at the sideband outputs (FF, ``half_rate``).
 
 Credits and doorbell beats
 --------------------------
@@ -326,14 +328,14 @@ modules at full rate.
      - run
    * - ``wce_link``, each copy
      - 11.55 mW (clock 2.35 mW, leakage 0.04 mW)
-     - partition sign-off ``release_1.2``
+     - partition sign-off ``release_1.3``
    * - ``fakeregfile_128x64``, each of 14
      - 5.52 mW from the kit's typical view (estimate); the plan's figure,
        set in the top's sign-off configuration, is 2.5 mW
-     - top sign-off ``release_1.2``
+     - top sign-off ``release_1.3``
    * - ``wce_top`` in all, the four partitions included
      - 177.2 mW (estimate)
-     - top sign-off ``release_1.2``
+     - top sign-off ``release_1.3``
 
 Static IR drop is limited to 2% of each rail for the block, and the drops
 of the two levels add along the path from the top's M7 straps into a
@@ -351,12 +353,12 @@ partition's rails.
      - 1.5%
      - 1.125% (7.87 mV)
      - 1.130% (7.91 mV)
-     - ``release_1.2``
+     - ``release_1.3``
    * - ``wce_link``
      - 0.5%
      - 0.189% (1.32 mV)
      - 0.183% (1.28 mV)
-     - ``release_1.2``
+     - ``release_1.3``
    * - sum
      - 2%
      - 1.314%
@@ -377,11 +379,11 @@ Routing layers
      - supply
      - left to the level above
    * - ``wce_link``
-     - M2 to M6 (M6 0.75 mm of 81.2 mm, ``release_1.2``)
+     - M2 to M6 (M6 0.75 mm of 81.2 mm, ``release_1.3``)
      - M1 and M2 rails, M5 and M6 straps, pins on M6
      - M7 and up
    * - ``wce_top``
-     - M2 to M7 (M7 10.3 mm of 455.6 mm, ``release_1.2``)
+     - M2 to M7 (M7 10.2 mm of 456.5 mm, ``release_1.3``)
      - M7 straps, M5 straps over the register files
      - M8 and up
 
@@ -438,19 +440,19 @@ clock only the part after its definition point is written, because an STA
 adds the part before it to the port delays itself. Read with the
 partition's netlist and SPEF in OpenSTA, ``full_rate`` at SS gave +39.6 ps
 of setup, as in the partition's sign-off (``route_7``). That reading has not
-been repeated since; the partition's sign-off in ``release_1.2`` gives
+been repeated since; the partition's sign-off in ``release_1.3`` gives
 +19.4 ps.
 
 ``make handoff-check`` reads the top's abstract and Liberty back into
 OpenROAD and OpenSTA, checks their pins against the netlist, times every
 port from the standalone constraints and compares the slack with sign-off
-(``runs/handoff_release_1.2.txt``). On ``release_1.2`` every pin matches,
+(``runs/handoff_release_1.3.txt``). On ``release_1.3`` every pin matches,
 M1 to M7 are obstructed over the whole outline, and the ports time within
-54.1 ps of sign-off in the functional modes (``db_credit``, SS) and within
-117.5 ps in ``scan_shift`` (``core_rst_n``, SS), inside the check's
+54.3 ps of sign-off in the functional modes (``db_credit``, SS) and within
+116.6 ps in ``scan_shift`` (``core_rst_n``, SS), inside the check's
 tolerances of 60 and 120 ps, so the check passes. It failed on
 ``release_1.1``, where ``core_rst_n`` timed 121.8 ps optimistic (107.7 ps
-in ``release_1.0``). The same run lists the largest difference for each
+in ``release_1.0``, 117.5 ps in ``release_1.2``). The same run lists the largest difference for each
 group of ports. The PHY ports time within 0.1 ps of sign-off in both
 functional modes.
 
@@ -470,7 +472,7 @@ slack; the rest of the 121.8 ps was the constraints' mean scan-clock
 arrival against sign-off's reference register (10.2 ps), the view's arc
 (10.7 ps) and the input pin's delay (6.7 ps). In ``scan_shift`` the view
 is also optimistic at the inputs by up to 65.1 ps of hold at ``scan_in``
-and 52.6 ps at ``mN_rx_data`` at SS (41.5 and 32.2 ps at FF). A user of
+and 52.3 ps at ``mN_rx_data`` at SS (41.6 and 31.6 ps at FF, ``release_1.3``). A user of
 the view should keep these margins at those ports, or time the block from
 its netlist and SPEF. The Liberty views list ``VDD`` and ``VSS`` as plain
 inputs without timing, as ``write_timing_model`` writes them.
@@ -478,27 +480,24 @@ inputs without timing, as ``write_timing_model`` writes them.
 Open items
 ----------
 
-- The top is not signed off. Sign-off of ``release_1.2`` is ``SIGNOFF OPEN``
+- The top is not signed off. Sign-off of ``release_1.3`` is ``SIGNOFF OPEN``
   on the ``parasitics`` check (596 PHY nets, whose ports lie on the
   partitions' own pins, have no top-level wire) and the ``port_buffers``
-  item (606 PHY inputs meet their buffers inside the partitions), two rows
-  of the tool that ``route_15``, ``route_16``, ``release_1.0`` and
-  ``release_1.1`` had as well and that a second run on the final databases
-  of ``release_1.0`` gave again (``runs/wce_top/tool_rows_release_1.0.txt``),
-  and on the die-area goal below.
-- The top's utilization is 47.52% against 53% (``release_1.2``), and its
+  item (607 PHY inputs meet their buffers inside the partitions), two rows
+  of the tool that every run since ``route_15`` had as well and that
+  second runs on the final databases of ``release_1.0`` and ``release_1.2``
+  gave again (``runs/wce_top/tool_rows_release_1.0.txt`` and
+  ``runs/wce_top/tool_rows_release_1.2.txt``), and on the die-area goal
+  below.
+- The top's utilization is 47.51% against 53% (``release_1.3``), and its
   die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
   could not be routed (plan, Outline at 53%).
 - The register files are timed and powered from a typical-only view, so
-  the top's setup of +64.6 ps at SS and its power are estimates
-  (``release_1.2``).
-- The top's constraints type the partition's module-clock arrival of
-  ``route_8`` (280.5 ps at SS), where ``release_1.2`` measures 278.4 ps, so
-  the PHY budgets count from a latency 2.1 ps later than the partition's
-  registers see (0.9 ps at FF).
+  the top's setup of +64.3 ps at SS and its power are estimates
+  (``release_1.3``).
 - The hand-off Liberty of the top is optimistic against sign-off at the
-  inputs in ``scan_shift`` (65.1 ps of hold at ``scan_in`` and 117.5 ps of
-  setup at ``core_rst_n``, SS, 2.5 ps inside the hand-off check's
+  inputs in ``scan_shift`` (65.1 ps of hold at ``scan_in`` and 116.6 ps of
+  setup at ``core_rst_n``, SS, 3.4 ps inside the hand-off check's
   tolerance, over it by 1.8 ps in ``release_1.1``), because its arcs carry
   no derate of the block's own paths (Hand-off views), and the
   bounds with ``-ignore_clock_latency`` (resets, ``rate_half``,

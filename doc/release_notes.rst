@@ -1,6 +1,94 @@
 Magnesite-WCE release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilds both levels with the top's PHY budgets counted from
+the partition's measured module-clock arrival, and closes a slew miss that
+the rebuild found at the top with a new closing ECO. The RTL, the partition
+and its constraints are those of release 1.2.
+
+What changed
+~~~~~~~~~~~~
+
+- Top constraints, commit 26f7fa2: the PHY virtual clocks carry 278.4,
+  210.2 and 173.6 ps at SS, TT and FF, the partition's mean module-clock
+  arrival as measured on ``release_1.2``, in place of the 280.5, 211.6 and
+  174.5 ps of ``route_8``. ``make handoff`` stops where a typed figure and
+  the partition's measurement differ by more than 1 ps; on the build of
+  ``release_1.2`` it stopped (280.5 against 278.4 ps).
+- Top flow, commits 6133804 and d404aa0: a closing slew ECO,
+  ``5_7_slew_eco``, gives every standard-cell input over 310 ps at SS on
+  the extracted wires a ``BUFx12f`` halfway between its driving pin and
+  itself, and routes only the changed nets.
+- Records: the two ``tool:`` rows tried again on the final databases of
+  ``release_1.2`` (``runs/wce_top/tool_rows_release_1.2.txt``), and a trial
+  of the closing hold ECO's changed-net route
+  (``runs/wce_top/hold_route_trial.txt``).
+
+The release rebuild
+~~~~~~~~~~~~~~~~~~~
+
+Run ``release_1.3`` (``runs/release_1.3.rst``) began at 00:42 UTC from a
+clean clone of commit 26f7fa2 with an empty build folder, with ``make
+signoff SIGNOFF_FLAGS="--record -j 12"``. The partition's databases came
+out equal, byte for byte, to those of ``release_1.2``, and it passed
+sign-off at the first run. The top's first sign-off failed ``electrical``
+on one pin, ``wire2000/A`` at 335.4 ps at SS against 320 ps, the far end of
+a 134 um scan-enable branch that the closing hold ECO's route of every
+signal net had laid after the functional ECO's slew repair. With the slew
+ECO added, a ``make`` of commit d404aa0 in the same folder kept every stage
+up to ``5_6_setup_eco`` by its content stamp and ran the slew ECO, the
+finish, the top's sign-off and own checks, ``make handoff
+HANDOFF_TOP_RUN=release_1.3 HANDOFF_LINK_RUN=release_1.3`` and ``make
+handoff-check``. A build of commit d404aa0 from an empty folder was not
+made. ``make bench``, ``make bench-ppm`` and ``make bench-netlist`` ran on
+the same clone and passed.
+
+Results
+~~~~~~~
+
+- ``wce_link``: ``SIGNOFF PASS``, 27 checks; every figure as in release
+  1.2: setup +19.4 ps at SS, hold +6.5 ps at FF, die 5,447.6 um2 within
+  its goal of 5,550 um2, IR drop 0.19%, 11.55 mW; utilization 59.17%, SLVT
+  7.50%.
+- ``wce_top``: ``SIGNOFF OPEN``, 26 checks pass; setup +64.3 ps at SS
+  (estimate: register-file paths), hold +6.9 ps at FF in function and in
+  ``scan_shift``, worst slew 290.6 ps against 320 ps, IR drop 1.13%, 177.2
+  mW (estimate), no routing or DRC violation, LVS clean; die 43,074 um2,
+  utilization 47.51%, SLVT 8.05% of both levels' cells.
+- Targets met: as in release 1.2, with the figures above, flat timing
+  (+33.2 ps setup inside a partition, +6.5 ps hold, PHY receive hold
+  +22.3 ps), the routed trees (``core_clk`` 357.8 ps with 57.0 ps of skew),
+  the rate switch (499 ps against a bound of 499 ps), the word-clock runs
+  (no refusal, lowest window 999), each reset alone on the RTL and the
+  partition's netlist, scan shift, four-state, and the hand-off check
+  (``core_rst_n`` 116.6 ps against its 120 ps tolerance in shift, 54.3 ps
+  of 60 ps in function). The README lists each with its figure.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and reason.
+
+- ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
+  (``tool:``): the same 596 PHY nets without a top-level wire, and 607 PHY
+  inputs (606 in release 1.2) whose buffers lie inside the partitions.
+  Tried again on the final databases of release 1.2 with the same result.
+  Flat timing of both levels stands in for their timing.
+- ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
+  43,074 um2 against 39,000 um2, 47.51% against 53%, for the reason given
+  under release 1.0.
+
+Not a pending row, but open as well: the hand-off check passes by 3.4 ps,
+because the views' arcs carry no derate of the block's own paths, the
+closing hold ECO still
+routes every signal net again (the changed-net route converged in a trial
+outside the flow), the closing setup ECO judges shift hold only through
+sign-off and the slew ECO judges no hold, and the partition's crossing
+listing follows the name that synthesis gives the merged Gray flop.
+
 Release 1.2
 -----------
 

@@ -124,3 +124,15 @@ wce_top,release_1.2,hold_eco,scan_shift,,,5.5,0,0,,,befb6ff
 wce_top,release_1.2,setup_eco,full_rate,0.0,0.0,5.5,0,,29398.6,25009,befb6ff
 wce_top,release_1.2,signoff,full_rate,0.0,0.0,5.5,0,0,3675.8,24991,befb6ff
 wce_top,release_1.2,signoff,scan_shift,0.0,0.0,5.5,0,0,3675.8,24991,befb6ff
+wce_link,release_1.3,global_route,full_rate,0.0,0.0,8.0,0,,3095.0,19563,26f7fa2
+wce_link,release_1.3,signoff,full_rate,0.0,0.0,6.5,0,0,3102.3,19687,26f7fa2
+wce_top,release_1.3,global_route,full_rate,0.0,0.0,2.5,0,,29384.9,24844,26f7fa2
+wce_top,release_1.3,detail_route,full_rate,,,,0,0,,,26f7fa2
+wce_top,release_1.3,shift_eco,scan_shift,0.0,0.0,8.0,0,,29390.8,24946,26f7fa2
+wce_top,release_1.3,eco,full_rate,0.0,0.0,8.0,0,0,29394.9,24979,26f7fa2
+wce_top,release_1.3,hold_eco,full_rate,,,6.9,0,0,,,26f7fa2
+wce_top,release_1.3,hold_eco,scan_shift,,,6.9,0,0,,,26f7fa2
+wce_top,release_1.3,setup_eco,full_rate,0.0,0.0,6.9,0,,29394.9,24980,26f7fa2
+wce_top,release_1.3,slew_eco,full_rate,0.0,0.0,6.9,0,0,29395.4,24982,d404aa0
+wce_top,release_1.3,signoff,full_rate,0.0,0.0,6.9,0,0,3672.7,24964,d404aa0
+wce_top,release_1.3,signoff,scan_shift,0.0,0.0,6.9,0,0,3672.7,24964,d404aa0

@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/full_rate.sdc on partition run release_1.2, corner TT.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/full_rate.sdc on partition run release_1.3, corner TT.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -41,7 +41,7 @@ set_load 10 [all_outputs]
 set_propagated_clock [get_clocks {phy_full phy_half core_clk phy_full_mux}]
 
 # PHY INTERFACE
-# phy_full_mux: mean register arrival 210.2 ps at TT, measured with mean_clock_arrival on partition run release_1.2.
+# phy_full_mux: mean register arrival 210.2 ps at TT, measured with mean_clock_arrival on partition run release_1.3.
 # Of these, 102.3 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
 # adds to the port delays of a generated clock itself, so 107.9 ps are written.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
@@ -54,7 +54,7 @@ set_output_delay -clock phy_full_mux -min -107.9 [get_ports {sideband[*]}]
 # CORE INTERFACE
 # Both sides of every north pin are registers, so the period is split
 # evenly between the partition and the top.
-# core_clk: mean register arrival 133.8 ps at TT, measured with mean_clock_arrival on partition run release_1.2.
+# core_clk: mean register arrival 133.8 ps at TT, measured with mean_clock_arrival on partition run release_1.3.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
 set_input_delay -clock core_clk -max 633.8 [get_ports {rel_ptr[*] flit_read}]

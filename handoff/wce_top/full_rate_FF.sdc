@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/full_rate.sdc on top run release_1.2, corner FF.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/full_rate.sdc on top run release_1.3, corner FF.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -26,10 +26,10 @@ create_clock -name m1_phy_full_virtual -period 1000
 create_clock -name m2_phy_full_virtual -period 1000
 create_clock -name m3_phy_full_virtual -period 1000
 
-# 174.5 ps at FF, the partition's mean register arrival of its module clock,
+# 173.6 ps at FF, the partition's mean register arrival of its module clock,
 # as typed in constraints/wce_top/common.tcl from mean_clock_arrival on the routed partition.
-# This hand-off measured phy_full_mux at 173.6 ps on partition run release_1.2.
-set_clock_latency -source 174.5 [get_clocks m*_phy_full_virtual]
+# This hand-off measured phy_full_mux at 173.6 ps on partition run release_1.3.
+set_clock_latency -source 173.6 [get_clocks m*_phy_full_virtual]
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 30 [get_clocks {core_clk m*_phy_full*}]
@@ -68,15 +68,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # DOORBELL AND STATUS PORTS
-# core_clk: mean register arrival 210.2 ps at FF, measured with mean_clock_arrival on top run release_1.2.
+# core_clk: mean register arrival 208.7 ps at FF, measured with mean_clock_arrival on top run release_1.3.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock core_clk -max 660.2 [get_ports db_credit]
-set_input_delay -clock core_clk -min 210.2 [get_ports db_credit]
-set_output_delay -clock core_clk -max 289.8 [get_ports {db_data[*] db_header[*] db_valid}]
-set_output_delay -clock core_clk -min -210.2 [get_ports {db_data[*] db_header[*] db_valid}]
-set_output_delay -clock core_clk -max 239.8 [get_ports {status[*]}]
-set_output_delay -clock core_clk -min -210.2 [get_ports {status[*]}]
+set_input_delay -clock core_clk -max 658.7 [get_ports db_credit]
+set_input_delay -clock core_clk -min 208.7 [get_ports db_credit]
+set_output_delay -clock core_clk -max 291.3 [get_ports {db_data[*] db_header[*] db_valid}]
+set_output_delay -clock core_clk -min -208.7 [get_ports {db_data[*] db_header[*] db_valid}]
+set_output_delay -clock core_clk -max 241.3 [get_ports {status[*]}]
+set_output_delay -clock core_clk -min -208.7 [get_ports {status[*]}]
 
 # PHY PORTS
 set_input_delay -clock m0_phy_full_virtual -max 400 [get_ports {m0_rx_data[*] m0_rx_valid}]

@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/half_rate.sdc on top run release_1.2, corner SS.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/half_rate.sdc on top run release_1.3, corner SS.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -26,10 +26,10 @@ create_clock -name m1_phy_half_virtual -period 2000
 create_clock -name m2_phy_half_virtual -period 2000
 create_clock -name m3_phy_half_virtual -period 2000
 
-# 280.5 ps at SS, the partition's mean register arrival of its module clock,
+# 278.4 ps at SS, the partition's mean register arrival of its module clock,
 # as typed in constraints/wce_top/common.tcl from mean_clock_arrival on the routed partition.
-# This hand-off measured phy_half_mux at 277.5 ps on partition run release_1.2.
-set_clock_latency -source 280.5 [get_clocks m*_phy_half_virtual]
+# This hand-off measured phy_half_mux at 277.5 ps on partition run release_1.3.
+set_clock_latency -source 278.4 [get_clocks m*_phy_half_virtual]
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 30 [get_clocks {core_clk m*_phy_full*}]
@@ -68,15 +68,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # DOORBELL AND STATUS PORTS
-# core_clk: mean register arrival 336.5 ps at SS, measured with mean_clock_arrival on top run release_1.2.
+# core_clk: mean register arrival 335.1 ps at SS, measured with mean_clock_arrival on top run release_1.3.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock core_clk -max 786.5 [get_ports db_credit]
-set_input_delay -clock core_clk -min 336.5 [get_ports db_credit]
-set_output_delay -clock core_clk -max 163.5 [get_ports {db_data[*] db_header[*] db_valid}]
-set_output_delay -clock core_clk -min -336.5 [get_ports {db_data[*] db_header[*] db_valid}]
-set_output_delay -clock core_clk -max 113.5 [get_ports {status[*]}]
-set_output_delay -clock core_clk -min -336.5 [get_ports {status[*]}]
+set_input_delay -clock core_clk -max 785.1 [get_ports db_credit]
+set_input_delay -clock core_clk -min 335.1 [get_ports db_credit]
+set_output_delay -clock core_clk -max 164.9 [get_ports {db_data[*] db_header[*] db_valid}]
+set_output_delay -clock core_clk -min -335.1 [get_ports {db_data[*] db_header[*] db_valid}]
+set_output_delay -clock core_clk -max 114.9 [get_ports {status[*]}]
+set_output_delay -clock core_clk -min -335.1 [get_ports {status[*]}]
 
 # PHY PORTS
 set_input_delay -clock m0_phy_half_virtual -max 800 [get_ports {m0_rx_data[*] m0_rx_valid}]

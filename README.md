@@ -12,23 +12,24 @@ contiguous writes to one queue into 512-bit beats. It is built in ASAP7 at
 1.0 GHz as two levels, with the partition hardened once and placed four
 times.
 
-![wce_top routed in the release rebuild release_1.2, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
+![wce_top routed in the release rebuild release_1.3, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. **The design
-is not signed off.** Release 1.2 (`doc/release_notes.rst`) is one rebuild
-of both levels from a clean clone of the release RTL with an empty build
-folder (run `release_1.2`), in which no stage failed or ran twice. The
+is not signed off.** Release 1.3 (`doc/release_notes.rst`) is one build
+of both levels from a clean clone with an empty build folder (run
+`release_1.3`). The top failed one slew pin at its first sign-off, and the
+closing slew ECO written for it ran on the same build. The
 partition `wce_link` is SIGNOFF PASS. The top `wce_top` meets every timing,
 clock, slew, routing, DRC, LVS, IR and power item of its sign-off in every
 mode and corner and reads `SIGNOFF OPEN`: open are two `tool:` rows on the
 PHY nets, whose top-level ports lie on the partitions' own pins
 (`parasitics` and `port_buffers`), and the die-area goal. The top's
-utilization is 47.52% against 53%: the outline that 53% gives was tried
+utilization is 47.51% against 53%: the outline that 53% gives was tried
 four times and could not be routed (`runs/wce_top/outline_53.rst`).
 
 ## Targets and results
 
-Every figure is of the release rebuild `release_1.2` (commits in Status)
+Every figure is of the release rebuild `release_1.3` (commits in Status)
 unless the row names another run.
 
 | target | limit | measured | run, check |
@@ -38,7 +39,7 @@ unless the row names another run.
 | mutants caught, `wce_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; 86.7% of all by the design's own bench alone; mutant 7 survives (plan, Mutants that survive) | top sign-off mutants |
 | mutants caught, `wce_link` | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | partition sign-off mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (second sign-off of the run, see Status) | partition sign-off |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | partition sign-off |
 | partition setup, functional modes, SS | no negative slack | +19.4 ps, extracted | partition sign-off |
 | partition hold, every mode and corner | no negative slack | +6.5 ps (FF) | partition sign-off |
 | partition die area | at most 5,550 um2 | 5,447.6 um2 (90.072 x 60.48 um) | partition sign-off |
@@ -47,51 +48,48 @@ unless the row names another run.
 | IR drop, partition share | at most 0.5% | 0.19% | partition sign-off |
 | partition power | (reported) | 11.55 mW (TT, workload) | partition sign-off |
 | top global route | no overflow | 0 | top stage `5_1_global_route` |
-| top detailed route | no violation, no open net | 0 violations after the detailed route and after each ECO route; no open net in sign-off | top stages `5_2` to `5_5`, sign-off `routing` and `drc` |
-| top setup, functional modes, SS | no negative slack | +64.6 ps (+49.6 ps after the functional ECO; the closing setup ECO had nothing to swap) | top sign-off (estimate: register-file paths) |
-| top hold, every mode and corner | no negative slack | +5.5 ps (FF) in function and in `scan_shift` | top sign-off |
-| top slew and capacitance | Liberty limit 320 ps | 297.6 ps worst (SS), no pin over; clock pins 44.8 ps at TT against 60 ps | top sign-off |
+| top detailed route | no violation, no open net | 0 violations after the detailed route and after each ECO route; no open net in sign-off | top stages `5_2` to `5_7`, sign-off `routing` and `drc` |
+| top setup, functional modes, SS | no negative slack | +64.3 ps (+58.5 ps after the functional ECO; the closing setup ECO had nothing to swap) | top sign-off (estimate: register-file paths) |
+| top hold, every mode and corner | no negative slack | +6.9 ps (FF) in function and in `scan_shift` | top sign-off |
+| top slew and capacitance | Liberty limit 320 ps | 290.6 ps worst (SS), no pin over, after the closing slew ECO (335.4 ps at one pin in the first sign-off); clock pins 41.4 ps at TT against 60 ps | top sign-off |
 | IR drop, top | at most 1.5% | 1.13% (VSS), 1.125% (VDD) | top sign-off |
 | top power | (reported) | 177.2 mW (TT, workload): 158.5 mW in macros, the four partitions and the 14 register files, 77.3 mW of it in the register files (5.52 mW each); 18.7 mW in the top's own cells | top sign-off (estimate) |
-| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 363.5 ps, 59.8 ps skew at most over 7,331 sinks (SS; 239.9 ps and 60.9 ps at FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF |
-| flat timing over both levels | no negative slack | +33.2 ps setup (SS, inside `u_link3` on the FIFO read path), +5.5 ps hold (FF) in every mode; PHY rx hold +16.1 ps (FF, `scan_shift`), sideband hold +30.6 ps; partitions to the top +12.7 ps hold; 4 endpoints without timing in function and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift` |
+| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 357.8 ps, 57.0 ps skew at most over 7,331 sinks (SS; 235.6 ps and 58.8 ps at FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF |
+| flat timing over both levels | no negative slack | +33.2 ps setup (SS, inside `u_link3` on the FIFO read path), +6.5 ps hold (FF) in every mode; PHY rx hold +22.3 ps (FF, `scan_shift`), sideband hold +33.9 ps (FF, `half_rate`); partitions to the top +10.8 ps hold (FF, `scan_shift`); 4 endpoints without timing in function and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `parasitics` and `electrical` open on their `tool:` rows, `goals` on the die area | top sign-off (open) |
 | top die area | at most 39,000 um2 | 43,074 um2 (360.936 x 119.34 um) | top sign-off (open) |
-| top utilization, every level's cells | 53% | 47.52% | `make check-floorplan-top-final` (open); best trial of the 53% outline left 2,578 global-route overflows |
+| top utilization, every level's cells | 53% | 47.51% | `make check-floorplan-top-final` (open); best trial of the 53% outline left 2,578 global-route overflows |
 | channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | `make check-floorplan-top-final` |
-| SLVT share | at most 32% of cells | 7.50% partition (1,477 of 19,687); 8.05% (8,349 of 103,739 cells) both levels | `make check-floorplan-link-final`, `make check-floorplan-top-final` |
+| SLVT share | at most 32% of cells | 7.50% partition (1,477 of 19,687); 8.05% (8,350 of 103,712 cells) both levels | `make check-floorplan-link-final`, `make check-floorplan-top-final` |
 | rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,258 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` |
 | word clocks at 0 to -200 ppm, full load | no refusal, at least 990 flits per 1,000 cycles | seeds 13 to 16: no refusal, lowest window 999; seed 16 with module 0 at +100 ppm: no refusal, 999 (`runs/ppm.txt`) | `make bench-ppm` |
 | each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist (`runs/reset_alone.txt`) | `make bench`, `make bench-netlist` |
 | scan shift | every chain shifts | 4 chains of the partition's final netlist, 20 chains of the top's final netlist | `make scan-shift-link-final`, `make scan-shift-top-final` |
-| hand-off views | the top's views time its ports as sign-off does | passes: every pin of the abstract and Liberty matches the netlist; functional ports within 54.1 ps of sign-off (tolerance 60 ps), PHY ports within 0.1 ps; in shift `core_rst_n` 117.5 ps optimistic at SS against a tolerance of 120 ps (121.8 ps and a failure in `release_1.1`), the views' hold optimistic by up to 65.1 ps at `scan_in` (SS) | `make handoff-check` (`runs/handoff_release_1.2.txt`) |
+| hand-off views | the top's views time its ports as sign-off does | passes: every pin of the abstract and Liberty matches the netlist; functional ports within 54.3 ps of sign-off (tolerance 60 ps), PHY ports within 0.1 ps; in shift `core_rst_n` 116.6 ps optimistic at SS against a tolerance of 120 ps (117.5 ps in `release_1.2`, 121.8 ps and a failure in `release_1.1`), the views' hold optimistic by up to 65.1 ps at `scan_in` (SS) | `make handoff-check` (`runs/handoff_release_1.3.txt`) |
 
 Figures that time or power a register file rest on the kit's typical-only
 SRAM view with a 10% derate, so they are estimates.
 
 ## Status
 
-Release 1.2 (`doc/release_notes.rst`). Every figure above comes from the
-release rebuild `release_1.2` unless its row names another run or commit:
-one build of both levels from a clean clone of commit befb6ff with an empty
-build folder (record `runs/release_1.2.rst`), with `make signoff`, `make
-handoff` and `make handoff-check`, 3 h 24 min in all. No flow stage failed
-or ran twice. The partition's first sign-off failed `crossings`: the
-listing still named `read_pointer[2]`, the merged Gray flop's name under
-the read side of release 1.1, and synthesis of the rewritten line keeps
-`read_gray[2]` again. Commit 8ae4823 takes the name out, and the partition
-was signed off again on the same build (SIGNOFF PASS, 27 checks) before
-the top's sign-off, which reads it. The sign-off configuration is no
-input of a flow stage, so a `make` of the release commit runs the same
-stages: on commit 35651e6, in the release folder, `make link-signoff
-top-signoff` kept all 73 flow stages by their content stamps and signed
-off both levels again with every figure but the bench's
-simulation time unchanged (`wce_link` SIGNOFF PASS,
-28 checks with the record check; `wce_top` SIGNOFF OPEN, 27 pass). A
-second build from an empty folder was not made. Later
-commits change only documents, run records and the generated hand-off
-files. `.ci/run` passed on a clean clone of commit 61e2d23 (397 s) and of
-commit 35651e6, the release records (446 s).
+Release 1.3 (`doc/release_notes.rst`). Every figure above comes from the
+release rebuild `release_1.3` unless its row names another run or commit
+(record `runs/release_1.3.rst`). Both levels were built from a clean clone
+of commit 26f7fa2 with an empty build folder by `make signoff`. Commit
+26f7fa2 gives the top's PHY virtual clocks the partition's measured
+module-clock arrival (278.4 ps at SS) in place of the figure of `route_8`
+(280.5 ps). The partition's databases came out equal, byte for byte, to
+those of `release_1.2`, and it passed sign-off at the first run. The top's
+first sign-off failed one slew pin (`wire2000/A`, 335.4 ps at SS against
+320 ps, on a scan-enable branch that the closing hold ECO's reroute had
+lengthened). Commits 6133804 and d404aa0 add a closing slew ECO
+(`5_7_slew_eco`), and a `make` of commit d404aa0 in the same folder kept
+every stage up to the setup ECO by its content stamp and ran the new stage,
+the finish, the top's sign-off, its own checks, `make handoff` and `make
+handoff-check`. A build of commit d404aa0 from an empty folder was not
+made. Later commits change only documents, run records and the generated
+hand-off files. `.ci/run` passed on a clean clone of commit 35651e6, the
+release 1.2 records (446 s).
 
 Closed:
 
@@ -122,15 +120,22 @@ Closed:
   closing hold ECO that judges both modes on a fresh extraction and routes
   every signal net again, a closing tie ECO, a closing setup ECO that gives
   logic cells on paths under 10 ps their SLVT twin without moving a wire
-  (none needed in `release_1.2`, 36 cells in `release_1.1`), fill and GDS.
+  (none needed in `release_1.3` and `release_1.2`, 36 cells in
+  `release_1.1`), a closing slew ECO that buffers each standard-cell input
+  over 310 ps at SS halfway from its driver (two in `release_1.3`), fill
+  and GDS.
   One ECO round script serves both levels (`flow/eco/eco_round.tcl`).
 - The ECO sessions read the SDC after the extraction, as sign-off does, so
   the scan ports' budget counts from the register that sign-off picks.
 - The north pins stand on tracks that no M5 strap covers (design review
   F5).
+- The top's PHY virtual clocks carry the partition's measured module-clock
+  arrival, and `make handoff` stops where the typed figure and the
+  partition's measurement differ by more than 1 ps (seen to stop on
+  `release_1.2`, 280.5 against 278.4 ps).
 - Flat timing over both levels in every mode, the routed trees in both
   functional modes, the hand-off views and their check, and releases 1.0,
-  1.1 and 1.2.
+  1.1, 1.2 and 1.3.
 
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
@@ -138,26 +143,33 @@ figures):
 - The PHY nets: their ports lie on the partitions' pins, so they have no
   top-level wire, and the parasitics and port-buffer checks cannot see
   inside that connection (`tool:` rows; the same 596 nets with `signoff`
-  1.6d in `route_17`, `release_1.0`, a second run on the final databases
-  of `release_1.0`, `runs/wce_top/tool_rows_release_1.0.txt`,
-  `release_1.1` and `release_1.2`; 604 ports in `release_1.0` and
-  `release_1.1`, 606 in `release_1.2`). Flat timing stands in for their
-  timing.
-- The top's utilization (47.52% against 53%) and die area (43,074 um2
+  1.6d in `route_17`, `release_1.0`, `release_1.1`, `release_1.2` and
+  `release_1.3`, and in second runs on the final databases of
+  `release_1.0` and `release_1.2`, `runs/wce_top/tool_rows_release_1.0.txt`
+  and `runs/wce_top/tool_rows_release_1.2.txt`; 604 ports in `release_1.0`
+  and `release_1.1`, 606 in `release_1.2`, 607 in `release_1.3`). The
+  requirements place the partitions against the top's south edge, where
+  the PHY pins are. Flat timing stands in for their timing.
+- The top's utilization (47.51% against 53%) and die area (43,074 um2
   against 39,000). Between two register-file pairs only the merge channel
   and M6 over the row carry east-west wires, about 15% fewer tracks than
   the nets that cross there at the outline that 53% gives; four trials left
   35,981 to 2,578 global-route overflows (plan, Outline at 53%).
-- The closing hold ECO's route of the changed nets alone did not converge
-  on this top (two trials); it now routes every signal net again, about
-  30 minutes a route. A likely cause, from reading the shared ECO round: a
-  later pass does not destroy again the wires of the nets given in an
-  earlier one. The round was not changed and that reading was not tested.
-- The closing setup ECO judges hold again in function only; shift hold
-  after it is judged by sign-off (+5.5 ps at FF in `release_1.2`).
-- The hand-off check passes by 2.5 ps in `scan_shift` at SS: the views
-  give `core_rst_n` 117.5 ps more setup slack than sign-off against the
-  check's 120 ps tolerance, and failed by 1.8 ps in `release_1.1`. On the
+- The closing hold ECO routes every signal net again, about 30 minutes a
+  route (one delay cell in `release_1.3`). Its route of the changed nets
+  alone did not converge on `route_17` (two trials). A trial outside the
+  flow on `release_1.2`'s database, with the margin raised to 9 ps for
+  118 delay cells in shift, routed the 229 changed nets without violation
+  in its first pass in 15 min 22 s (`runs/wce_top/hold_route_trial.txt`),
+  so the reading that a later pass fails to destroy the wires of nets
+  given earlier stays untested. The flow was not changed.
+- The closing setup ECO judges hold again in function only, and the
+  closing slew ECO does not judge it; hold after them is judged by
+  sign-off (+6.9 ps at FF in both modes in `release_1.3`).
+- The hand-off check passes by 3.4 ps in `scan_shift` at SS: the views
+  give `core_rst_n` 116.6 ps more setup slack than sign-off against the
+  check's 120 ps tolerance (117.5 ps in `release_1.2`), and failed by
+  1.8 ps in `release_1.1`. On the
   worst such path of `release_1.1` (`core_rst_n` through the reset bypass
   into `gen_boundary[3].u_boundary.head_seq[6]`, 998 ps of data path in
   shift), a session of sign-off's database without the 5% derate read
@@ -173,11 +185,6 @@ figures):
   names it, which changed between releases 1.0, 1.1 and 1.2 with the
   read side's RTL text; a listing that follows the name is needed again
   whenever that text changes.
-- The top's constraints keep the partition's module-clock arrival of
-  `route_8` (280.5 ps at SS) as a typed figure, where `release_1.2`
-  measures 278.4 ps, so the PHY budgets at the top count from a latency
-  2.1 ps later than the partition's registers see (0.9 ps at FF). Flat
-  timing, which reads the partition's own trees, passes.
 
 ## Building
 
