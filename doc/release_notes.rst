@@ -44,7 +44,10 @@ finish, the top's sign-off and own checks, ``make handoff
 HANDOFF_TOP_RUN=release_1.3 HANDOFF_LINK_RUN=release_1.3`` and ``make
 handoff-check``. A build of commit d404aa0 from an empty folder was not
 made. ``make bench``, ``make bench-ppm`` and ``make bench-netlist`` ran on
-the same clone and passed.
+the same clone and passed. On the release records (commit 3a1ac55), ``make
+link-signoff top-signoff`` in the release folder kept every flow stage and
+signed off both levels again with their record checks passing (``wce_link``
+``SIGNOFF PASS``, 28 checks; ``wce_top`` ``SIGNOFF OPEN``, 27 pass).
 
 Results
 ~~~~~~~

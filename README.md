@@ -88,8 +88,11 @@ every stage up to the setup ECO by its content stamp and ran the new stage,
 the finish, the top's sign-off, its own checks, `make handoff` and `make
 handoff-check`. A build of commit d404aa0 from an empty folder was not
 made. Later commits change only documents, run records and the generated
-hand-off files. `.ci/run` passed on a clean clone of commit 35651e6, the
-release 1.2 records (446 s).
+hand-off files: on commit 3a1ac55, the release records, `make link-signoff
+top-signoff` in the release folder kept every flow stage by its content
+stamp and signed off both levels again (`wce_link` SIGNOFF PASS, 28 checks
+with the record check; `wce_top` SIGNOFF OPEN, 27 pass, its record check
+among them). `.ci/run` passed on a clean clone of commit 3a1ac55 (538 s).
 
 Closed:
 
