@@ -258,8 +258,9 @@ shown, and no requirement was eased. Each row names the testbench run
      - medium
      - The interface limits the four modules to one flit a core cycle in
        all (Latency and throughput), and ``ppm`` judges refusals only within
-       that limit. A run with module 0 at +100 ppm shows a fast module
-       catching up.
+       that limit. Within it the interface allows a refusal now and then
+       while the phases of two modules cross. A run with module 0 at +100 ppm
+       sees no refusal at seed 16.
      - ``+test=ppm +seed=16 +ppm0=100`` in ``make bench-ppm``
    * - R3
      - The interface said that every core-side pin enters a register, and
@@ -276,5 +277,7 @@ shown, and no requirement was eased. Each row names the testbench run
        heads can reach 4 ns, because a FIFO with a backlog offers its next
        head three cycles after a read. The spare is 2 ns, not 4.
      - low
-     - The plan's estimate is recounted at 14 ns against 16 ns held.
-     - ``ppm`` at seeds 13 to 16, no refusal
+     - The plan's estimate is recounted at 14 ns against 16 ns held, for
+       reads at the arrival pace; while the phases of two modules cross the
+       wait is longer and a flit can be refused (plan, FIFO depth).
+     - ``ppm`` at seeds 13 to 16, no refusal in those runs

@@ -106,10 +106,9 @@ reach its own registers with that insertion.
 The module clocks are asynchronous to ``core_clk`` and to each other. At
 full rate the four word clocks together must not run faster than
 ``core_clk``, that is, their offsets from it must add up to zero or less,
-because the block takes one flit a core cycle in all. Within that limit a
-module is not refused for a full FIFO (``make bench-ppm``, which includes
-one module at +100 ppm). What each mode expects of the clocks and test
-controls:
+because the block takes one flit a core cycle in all; within that limit a
+module can still be refused now and then (interface, Latency and
+throughput). What each mode expects of the clocks and test controls:
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +117,14 @@ controls:
      - running
      - held
    * - ``full_rate``
-     - ``core_clk``, both word clocks of each module
+     - ``core_clk``, ``mN_phy_full_clk`` of each module; ``mN_phy_half_clk``
+       too while ``mN_phy_rst_n`` is low or ``mN_rate_half`` changes, and it
+       may stop at other times
      - ``mN_rate_half`` low, ``test_mode``, ``scan_en`` and ``scan_clk`` low
    * - ``half_rate``
-     - ``core_clk``, both word clocks of each module
+     - ``core_clk``, ``mN_phy_half_clk`` of each module; ``mN_phy_full_clk``
+       too while ``mN_phy_rst_n`` is low or ``mN_rate_half`` changes, and it
+       may stop at other times
      - ``mN_rate_half`` high, ``test_mode``, ``scan_en`` and ``scan_clk`` low
    * - ``scan_shift``
      - ``scan_clk``
@@ -157,8 +160,9 @@ Link training drives the switch in this order:
    marker ``0x7C``, with at most 7 word clocks of skew between lanes.
 4. The sender resends every unacknowledged flit last sent on that module.
 
-``rate_is_half`` of each module is seen in status word 1, bits ``[15:12]``,
-once it has crossed to ``core_clk``.
+``rate_is_half`` of each module is seen in status word 1, bits ``[15:12]``.
+Status word 1 shows a change of ``rate_is_half`` within 20 ns of the change
+of ``mN_rate_half``.
 
 Resets
 ------
@@ -212,8 +216,8 @@ The first cycle in which each port accepts a transfer:
        sideband, 64 to 72 module clocks after the release reaches the module
        clock; the sender restarts at sequence 0 once it has seen
        ``core_ready`` low and then high on all four modules
-     - ``mN_rx_valid`` may rise 8 module clocks after the rise, and training
-       starts then
+     - ``mN_rx_valid`` may rise 8 clocks of the word clock that
+       ``mN_rate_half`` selects after the rise, and training starts then
    * - ``mN_sideband``
      - idle with ``core_ready`` low until the 64 module clocks have passed
      - idle with ``rfd`` low until the pipeline is out of reset
@@ -302,8 +306,8 @@ Credits and doorbell beats
 - The queue manager holds at most 255 credits unused and returns none in
   the first two ``core_clk`` cycles after ``core_rst_n`` rises.
 - One credit is enough for progress. For one beat a cycle the queue manager
-  must keep more credits outstanding than the credit loop is long: the four
-  stages behind the release, the ``go`` register and its own turnaround.
+  keeps more than 5 + T credits outstanding, T being the cycles from a beat
+  on the port to the ``db_credit`` that returns it (interface, Credits).
 - A flit that arrives in order and ends a run is on the doorbell port
   within 9 ``core_clk`` cycles of its FIFO read. With all modules at full
   rate and credits always available the block delivers one flit a cycle

@@ -34,7 +34,8 @@ The module clocks are asynchronous to ``core_clk`` and to each other. Inside
 each partition ``rate_half`` selects one of the two word clocks through a
 glitch-free switch, and the result is called the module clock below. Both
 word clocks of a module must toggle whenever its ``phy_rst_n`` is low or
-``rate_half`` changes.
+``rate_half`` changes. At other times the word clock that ``rate_half`` does
+not select may stop.
 
 Every port of the logic behind a reset ignores transfers while that logic is
 in reset, and every control output of it holds its reset value. Data outputs
@@ -71,8 +72,10 @@ Behaviour of each reset alone:
 - ``core_rst_n`` low: the top's window, scoreboard, release pointer, coalescer
   and credit counter clear, every FIFO empties, ``db_valid`` is low from the
   second ``core_clk`` edge after the fall, and each partition refuses every
-  flit and drives ``core_ready`` low. Flits acknowledged before the reset and
-  not yet released are lost. After the release, ``rel_ptr`` is 0 and
+  flit and drives ``core_ready`` low. ``core_ready`` is low on the sideband
+  from the second module clock edge after the fall. A word before it can
+  still be an ack, and that flit is lost with the FIFO. Flits acknowledged
+  before the reset and not yet released are lost. After the release, ``rel_ptr`` is 0 and
   ``core_ready`` stays low for 64 module clocks after the release reaches the
   module clock, so that flits sent before the sender saw ``core_ready`` fall
   are refused and not taken as new ones (see the sender rules). It is high
@@ -143,7 +146,8 @@ Training and alignment
 
 After ``rx_valid`` rises, every lane carries the comma byte ``0xBC`` at least
 16 times and then exactly one marker byte ``0x7C``. The PHY keeps ``rx_valid``
-low for at least 8 module clocks after ``phy_rst_n`` rises, and from 16 ns
+low for at least 8 clocks of the word clock that ``rate_half`` selects after
+``phy_rst_n`` rises, and from 16 ns
 before to 16 ns after each change of ``rate_half``, then trains again. Lanes may be skewed by up to 7 word clocks
 from the earliest to the latest marker. Each lane is delayed so that all
 markers line up, by its own 8-word buffer. The word after the aligned marker
@@ -268,8 +272,10 @@ conservative.
    * - ``[15:14]``
      - kind: 0 idle, 1 ack, 2 refusal, 3 replay request
    * - ``[13]``
-     - ``rfd``: the FIFO had room before this word's flit was written, and the
-       receive pipeline is out of reset
+     - ``rfd``: the FIFO had room in the module clock before this word, and
+       the receive pipeline is out of reset. A flit is checked against the
+       room when it completes, two module clocks before its word, so a
+       refusal for a full FIFO can show ``rfd`` high.
    * - ``[12]``
      - ``core_ready``
    * - ``[11:0]``
@@ -299,8 +305,9 @@ sender model follows them.
   then resends every unacknowledged flit last sent on that module, as for a
   replay request.
 - When ``core_ready`` falls at the sideband pins of any module it stops
-  sending sequenced flits within 16 module clocks and drops its
-  unacknowledged flits. It restarts at sequence 0 only after it has seen
+  sending sequenced flits within 16 clocks of that module, counted from the
+  fall at its sideband pins, the sideband's way back to the sender included,
+  and drops its unacknowledged flits. It restarts at sequence 0 only after it has seen
   ``core_ready`` low and then high again on every one of the four modules,
   because a module whose word it has not yet seen low may still carry an
   answer from before the reset.
@@ -465,27 +472,34 @@ first, a credit in the third cycle or later is counted, and one in the first
 two cycles may be lost, so the queue manager returns none there. One credit is enough for progress: the release logic reserves a
 credit for each released flit and gives it back when the flit opens no beat,
 so with one credit a beat still leaves and no flit waits for a second.
+For one beat a cycle the queue manager keeps more than 5 + T credits
+outstanding, T being the cycles from a beat on the port to the ``db_credit``
+that returns it (0 when in the same cycle).
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A flit that arrives in order and ends a run (the next sequence number is not
 present) is on the doorbell port within 9 ``core_clk`` cycles of its FIFO
-read, given a credit. With all four modules at full rate and credits always
+read, given a credit. At the ports, its beat is on the doorbell port at most
+3 cycles after status word 1 first shows the release pointer past it. With all four modules at full rate and credits always
 available the block delivers one flit per ``core_clk`` cycle.
 
 The four modules together may deliver at most one flit per ``core_clk``
 cycle, so the sum of their word clocks' offsets from ``core_clk`` must not
 be positive at full rate (for example 0, -50, -100 and -200 ppm, or one
 module 100 ppm fast with the others slower by 250 ppm in all). Within that
-limit a module at full load is not refused for a full FIFO. Above it the
-FIFOs fill and the block refuses flits, which the sender resends.
+limit the block takes one flit per core cycle on average. While the phases
+of two modules cross, a module at full load can still be refused for a full
+FIFO now and then, and the sender resends the flit. Above the limit the
+FIFOs fill and refusals are steady.
 
 Configuration and status
 ------------------------
 
 Configuration flits are released in order like writes and act at release,
-after the beat before them has left. The register address is the header's
+after the beat before them has left. The register changes two cycles after
+the release pointer passes the flit. The register address is the header's
 queue field and the value is data chunk 0's low 64 bits (``flit[127:64]``).
 A write to an address not listed has no effect.
 
@@ -514,7 +528,8 @@ counter a few cycles later, after its crossing. Counters are shown in binary
 and wrap, and bits the table leaves out read 0. The registers and every
 counter are cleared by ``core_rst_n``. While it is low the module counters
 hold 0, and refusals during the drain after it are counted. Credits unused
-(word 6) are the credits received less the beats sent.
+(word 6) are the credits received less the beats sent. The released count
+in word 0 moves one cycle after the release pointer in word 1.
 
 .. list-table:: Status words
    :header-rows: 1

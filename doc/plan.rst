@@ -84,8 +84,15 @@ moment the write side sees it freed. At full rate, with both clocks at
   register, 4 ns
 
 That is about 14 ns. Four entries hold a flit arriving every 4 ns for 16 ns,
-so a module at full load is not refused for a full FIFO, with 2 ns to
-spare. Three entries would not be enough. The top does not stall a FIFO read
+so a module at full load whose reads come at that pace is not refused for a
+full FIFO, with 2 ns to spare. Three entries would not be enough. The wait
+for older heads is longer while the phases of two modules cross: the module
+whose heads carry the youngest numbers is read last in each round and can
+wait several cycles more between two reads. Its next flit can then find the
+FIFO full and be refused, although room is back when its answer is decided,
+and four entries cannot hold that wait on top of the round trip. The sender
+resends such a flit, and the interface allows it (Latency and
+throughput). The top does not stall a FIFO read
 for lack of space, because the acceptance test has already reserved the
 slot, so the round trip does not grow with skew or with a credit stall. At
 half rate flits arrive every 8 ns and the margin is larger.
@@ -96,7 +103,7 @@ and in the top's copy of the head registers from T+2. The merge control
 chooses that FIFO again in T+2 at the earliest, so its next read is in T+3.
 The top therefore reads one FIFO at most every third cycle, a third more
 than its arrival rate at full rate, and a FIFO whose turn went to another
-module catches up. The sustained workload stripes sequence numbers over the
+module catches up in the cycles that the others leave free (Throughput). The sustained workload stripes sequence numbers over the
 four modules in turn, so each FIFO is read once in four cycles and the block
 delivers one flit a cycle.
 
@@ -225,8 +232,9 @@ register, two coalescer stages, output register) cannot exceed the credits,
 so a credit stall loses nothing.
 
 For one beat a cycle the queue manager must keep more credits outstanding
-than the credit loop is long, which is the four stages behind the loop, the
-``go`` register and the queue manager's own turnaround.
+than the credit loop is long: the four stages behind the loop and the
+``go`` register, 5 cycles, and T, the cycles from a beat on the port to the
+``db_credit`` that returns it (interface, Credits).
 
 Memories
 --------
@@ -276,10 +284,13 @@ releases one flit a cycle and the coalescer sends at most one beat a cycle.
 Each FIFO can be read at most every third cycle (a read in cycle T, the
 next in T+3), against one arrival every fourth cycle at full rate, as under
 FIFO depth. A FIFO whose turn goes to an older head on another module
-therefore works off its backlog at up to one flit in twelve cycles, as long as the merge has
-a free cycle, which it has whenever the four modules together send less
-than one flit a cycle. The workload run measures the throughput and the
-``ppm`` run the catching up (see Verification).
+works off its backlog only in cycles that the other modules leave free. The
+four together send one flit a cycle at most (interface, Latency and
+throughput), so on average the merge keeps up, but at a sum of offsets near
+zero a free cycle is rare and a backlog drains slowly; while it lasts, the
+module can be refused for a full FIFO (FIFO depth). The workload run
+measures the throughput and the ``ppm`` run the word clocks' offsets (see
+Verification).
 
 A module at half rate delivers half as many flits, and the core then has idle
 cycles. The core clock does not change with the rate.
@@ -495,12 +506,14 @@ interface note, section "Clocks and resets".
 
 After a core reset ``core_ready`` stays low for 64 module clocks after the
 release reaches the module clock. Flits sent before the sender saw
-``core_ready`` fall must reach the check inside that time, to be refused. The
-sender needs up to 16 module clocks to stop, a flit up to 16 to reach the
-pins and up to 16 more to reach the check, which is 48 of the 64. The rest,
-with the reset itself (at least 12 module clocks at half rate), covers the
-sideband word's path back to the sender. We assume that path is at most 28
-module clocks, because the interface note does not bound it.
+``core_ready`` fall must reach the check inside that time, to be refused.
+The sender stops within 16 module clocks of the fall at the sideband pins,
+the sideband's way back to it included (interface, Sender rules), a flit
+takes up to 16 more to reach the pins and up to 16 more to reach the check,
+48 module clocks from the fall at the pins in all. ``core_ready`` falls
+there two module clock edges after ``core_rst_n`` falls, and the 64 count
+from the release, so the 64 hold the 48 with 16 module clocks and the
+reset itself (at least 12 module clocks at half rate) to spare.
 
 Floorplan
 ---------
@@ -1148,9 +1161,10 @@ and events, and has its own self-test.
      - the word clocks at 0, -50, -100 and -200 ppm against ``core_clk``
        under full load for 200,000 core cycles, with refusals, replay
        requests, resent copies and flits per 1,000 cycles in windows of
-       10,000 cycles. Any refusal fails it, because a module at full load is
-       not refused for a full FIFO (FIFO depth), and so does a window under
-       990 flits per 1,000 cycles. ``+ppm0=`` to ``+ppm3=`` move the offsets,
+       10,000 cycles. Any refusal fails it, which is stricter than the
+       interface: within the word-clock limit it allows a refusal now and
+       then while the phases of two modules cross (FIFO depth). A window
+       under 990 flits per 1,000 cycles fails it too. ``+ppm0=`` to ``+ppm3=`` move the offsets,
        and refusals are not judged where they add up to more than zero
 
 The design file holds the twelve runs that a bench may have, so ``tie`` and
@@ -1198,11 +1212,11 @@ depth), and no pin changes. A fix with the entry behind the head on 13 more
 north pins would allow a read every other cycle, but every third cycle is
 already above the arrival rate. With the change, seeds 13 to 20 see no
 refusal in 200,000 cycles (lowest window 999 flits per 1,000 cycles), and
-seed 16 over 40 windows sees none. A module faster than ``core_clk`` now
-catches up too, as long as the four together send at most one flit a core
-cycle (interface, Latency and throughput): with module 0 at +100 ppm
-(``+ppm0=100``, in ``make bench-ppm``) seed 16 sees no refusal, where the
-RTL of 831a49a refuses 9. With all four at +50 ppm the FIFOs fill, as they
+seed 16 over 40 windows sees none. With module 0 faster than ``core_clk``,
+at +100 ppm (``+ppm0=100``, in ``make bench-ppm``), seed 16 sees no
+refusal, where the RTL of 831a49a refuses 9. These runs do not show that no
+refusal can occur within the word-clock limit: while the phases of two
+modules cross one can (FIFO depth). With all four at +50 ppm the FIFOs fill, as they
 must, and the run refuses 8 flits, which ``ppm`` reports and does not judge.
 
 Mutants that survive
