@@ -9,9 +9,11 @@ LINK_LOGS := $(LINK_BUILD)/logs
 
 LINK_RTL := $(addprefix rtl/common/,wce_pkg.sv wce_sync.sv wce_reset_sync.sv wce_clock_gate.sv wce_clock_mux.sv wce_clock_switch.sv) \
             $(sort $(wildcard rtl/link/*.sv))
-LINK_SDC := $(filter-out %/views.sdc,$(wildcard constraints/wce_link/*.sdc))
-# The timing views are written from constraints of their own.
+LINK_SDC := $(filter-out %/views.sdc %/switch.sdc,$(wildcard constraints/wce_link/*.sdc))
+# The timing views are written from constraints of their own, and the rate
+# switch's leg gates are timed with constraints of their own.
 LINK_VIEWS_SDC := constraints/wce_link/views.sdc
+LINK_SWITCH_SDC := constraints/wce_link/switch.sdc
 LINK_COMMON := $(wildcard flow/common/*.tcl)
 
 # The platform's list is repeated here because a command-line value replaces
@@ -92,6 +94,18 @@ link-final: link-route
 	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_STAGE=final \
 	  $(call link_stage,final_$${mode}_$$corner,clocks.tcl,final.spef,reports/final_clocks_$${mode}_$$corner.figures); \
 	done; done
+	@# The leg gates of the rate switch, with both legs live: clock-gating setup
+	@# and hold at each corner, which stop the flow where negative.
+	@for corner in SS FF; do \
+	  FLOW_CORNER=$$corner $(call link_stage,switch_gates_$$corner,switch_gates.tcl,final.spef,reports/switch_gates_$$corner.figures,$(LINK_SWITCH_SDC)); \
+	done
+
+# The leg-gate check on a bad input from tests/cases (SWITCH_BAD), outside
+# the stamps: it must fail.
+SWITCH_BAD ?= tests/cases/switch_gates_late_enable.sdc
+.PHONY: link-switch-gates-bad
+link-switch-gates-bad:
+	SWITCH_BAD=$(SWITCH_BAD) FLOW_CORNER=SS FLOW_THREADS=$(LINK_THREADS) $(LINK_OPENROAD) flow/wce_link/switch_gates.tcl
 
 # GDS
 # The platform's KLayout technology gives the layer map. Its LEF paths are

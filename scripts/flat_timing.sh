@@ -113,6 +113,29 @@ for mode in "${modes[@]}"; do
         fi
       fi
     done < "$session/figures"
+
+    # UNCONSTRAINED ENDPOINTS
+    # The functional modes leave none. Shift leaves only the D pins of the
+    # switches' enable flops, whose word clocks the tester stops (the reason
+    # stands in the top's shift constraints). Each listed pin is matched, and
+    # the list must hold as many pins as its header counts.
+    report=$session/unconstrained.rpt
+    [[ -f $report ]] || fail "$mode $corner wrote no $report"
+    count=$(sed -n 's/.*There \(are\|is\) \([0-9]*\) unconstrained endpoints\?.*/\2/p' "$report")
+    count=${count:-0}
+    pins=$(awk '/unconstrained endpoint/ {listing = 1; next} listing && NF == 1 {print $1}' "$report")
+    listed=$(grep -c . <<< "$pins")
+    [[ -n $pins ]] || listed=0
+    [[ $listed -eq $count ]] || fail "$mode $corner: $report counts $count unconstrained endpoints and lists $listed"
+    if [[ $mode == scan_shift ]]; then
+      unnamed=$(grep -Ev '^u_link[0-3]/u_clock_switch\.(full_enable|full_stage1|half_enabled|half_stage1)[^/]*/D$' <<< "$pins" | grep .)
+    else
+      unnamed=$pins
+    fi
+    if [[ -n $unnamed ]]; then
+      echo "FAIL flat_timing $mode $corner: $(grep -c . <<< "$unnamed") unconstrained endpoints without a written reason, first $(head -n 1 <<< "$unnamed")"
+      failed=$((failed + 1))
+    fi
   done
 done
 

@@ -1,4 +1,4 @@
-.PHONY: check-floorplan-link check-floorplan-top four-state rate-switch scan-shift-link
+.PHONY: check-floorplan-link check-floorplan-top four-state rate-switch scan-shift-link check-port-buffers
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed databases by default. Any later database of the same level can
@@ -49,12 +49,23 @@ scan-shift-top-final: top-final
 	scripts/scan_shift.sh -t -d build/wce_top/final.odb -l build/wce_top/logs/3_2_stitch.log \
 	  -P build/wce_link/final.odb -L build/wce_link/logs/3_2_stitch.log
 
+# SCOPE OF THE TOP'S PORT-BUFFER ITEM
+# Reads the top's sign-off output. PORT_BUFFERS_BAD names a script from
+# tests/cases that writes a changed copy of it, which is checked instead.
+PORT_BUFFERS_OUT ?= build/signoff/wce_top
+PORT_BUFFERS_BAD ?=
+
+check-port-buffers:
+	$(if $(PORT_BUFFERS_BAD),$(PYTHON_EXE) $(PORT_BUFFERS_BAD) $(PORT_BUFFERS_OUT) build/port_buffers_bad && \
+	  $(PYTHON_EXE) scripts/check_port_buffers.py build/port_buffers_bad,$(PYTHON_EXE) scripts/check_port_buffers.py $(PORT_BUFFERS_OUT))
+
 # SIGN-OFF
 # Both levels are rebuilt as their inputs require and signed off, the
 # partition first, because the top's levels check reads its run. Every own
 # check then runs, and the target fails at the end if any step failed.
 OWN_CHECKS := check-floorplan-link-final check-floorplan-top-final four-state rate-switch \
-              rate-switch-netlist scan-shift-link-final scan-shift-top-final flat-timing clock-trees
+              rate-switch-netlist scan-shift-link-final scan-shift-top-final flat-timing clock-trees \
+              check-port-buffers
 
 signoff:
 	@failed=""; \

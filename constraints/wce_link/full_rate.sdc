@@ -2,6 +2,11 @@
 create_clock -name phy_full -period 1000 [get_ports phy_full_clk]
 create_clock -name phy_half -period 2000 [get_ports phy_half_clk]
 create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The asynchronous inputs below are referred to this virtual clock, which
+# stands for their unrelated source. A path starts only at a clocked pin, so
+# without it their bound of one period would time no path. It takes the
+# period and limits of core_clk, after which it is named.
+create_clock -name core_clk_async_virtual -period 1000
 
 # Link training holds the switch on its full leg in this mode, so the
 # synchronized enables are fixed and only phy_full reaches the module tree.
@@ -18,9 +23,9 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 create_generated_clock -name phy_full_mux -source [get_ports phy_full_clk] -master_clock phy_full \
   -divide_by 1 -combinational [get_pins u_module_clock_mux.u_mux/Y]
 
-set_clock_uncertainty -setup 30 [get_clocks {phy_full phy_full_mux core_clk}]
+set_clock_uncertainty -setup 30 [get_clocks {phy_full phy_full_mux core_clk core_clk_async_virtual}]
 set_clock_uncertainty -setup 60 [get_clocks phy_half]
-set_clock_uncertainty -hold 10 [get_clocks {phy_full phy_full_mux phy_half core_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {phy_full phy_full_mux phy_half core_clk core_clk_async_virtual}]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -78,7 +83,9 @@ set_false_path -hold -from [get_clocks phy_half] -to [get_clocks core_clk]
 # ASYNCHRONOUS INPUTS
 # rate_half and both resets are asynchronous at the pins and enter through
 # two-flop synchronizers, so they get a bound of one period and no hold.
+# Their input delay of 0 on the virtual clock starts the bounded paths.
 set asynchronous_inputs [get_ports {rate_half phy_rst_n core_rst_n}]
+set_input_delay 0 -clock core_clk_async_virtual $asynchronous_inputs
 set_max_delay 1000 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 

@@ -1,6 +1,13 @@
 # CORE CLOCK
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
+# ASYNCHRONOUS SOURCE
+# The asynchronous inputs are referred to this virtual clock, which stands for
+# their unrelated source. A path starts only at a clocked pin, so without it
+# their bound of one period would time no path. It takes the period and
+# limits of core_clk, after which it is named.
+create_clock -name core_clk_async_virtual -period 1000
+
 # MODULE CLOCKS
 foreach module {0 1 2 3} {
     create_clock -name m${module}_phy_full -period 1000 [get_ports m${module}_phy_full_clk]
@@ -36,7 +43,7 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 set_clock_latency -source [dict get $partition_clock_arrival $role] [get_clocks m*_phy_${rate}_virtual]
 
 # UNCERTAINTY
-set_clock_uncertainty -setup 30 [get_clocks {core_clk m*_phy_full*}]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk core_clk_async_virtual m*_phy_full*}]
 set_clock_uncertainty -setup 60 [get_clocks m*_phy_half*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -117,15 +124,15 @@ if {$rate eq "half"} {
 # ASYNCHRONOUS INPUTS
 set asynchronous_ports [get_ports {core_rst_n m*_phy_rst_n m*_rate_half}]
 # The resets are released through two-flop synchronizers and rate_half enters
-# the enable synchronizers of the switch. One period of the faster clock keeps
-# the skew between their copies under one destination cycle.
+# the enable synchronizers of the switch. mN_phy_rst_n also reaches the first
+# stage of partition N's two-flop level synchronizer u_phy_reset_sync. One
+# period of the faster clock keeps the skew between their copies under one
+# destination cycle. The input delay of 0 on the virtual clock starts these
+# bounded paths.
+set_input_delay 0 -clock core_clk_async_virtual $asynchronous_ports
 set_max_delay 1000 -ignore_clock_latency -from $asynchronous_ports
 # These inputs change at any time, so a hold check has no meaning on them.
 set_false_path -hold -from $asynchronous_ports
-# The first stage of each partition's PHY reset synchronizer
-# (u_linkN/u_phy_reset_sync.stage1) loads a constant 1, so its D pin starts
-# and ends no path. Flat timing lists these four pins as unconstrained, and
-# nothing is to be timed there.
 
 # SCAN OUTPUTS
 # The chains shift only in scan_shift, where scan_out has its budget. In

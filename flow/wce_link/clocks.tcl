@@ -33,6 +33,10 @@ if {[string match final* $stage] && [file exists $spef]} {
 set name ${stage}_clocks_${mode}_$corner
 set report [open $build_dir/reports/$name.figures w]
 foreach clock [all_clocks] {
+  # The virtual clock of the asynchronous inputs reaches no register.
+  if {[get_property $clock is_virtual]} {
+    continue
+  }
   lassign [::clock_arrival::measure $clock] clock_name pins means
   if {![dict size $pins]} {
     continue

@@ -169,6 +169,67 @@ foreach inst [$block getInsts] {
     incr tie_number
 }
 
+# PORT BUFFERS
+# Every port of the top that is not a PHY data port or a clock gets a buffer
+# of its own, so that its net joins the pin to that buffer alone, as at each
+# port of the partition. The 588 PHY data ports (mN_rx_data, mN_rx_valid,
+# mN_phy_rst_n, mN_rate_half and mN_sideband) lie on the partitions' own pins,
+# where the partition's buffers meet them; the clock ports feed the trees.
+# scan_in and scan_out of chains 16 to 19 get their buffers when those chains
+# are stitched after placement.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set phy_pattern {^m[0-3]_(rx_data\[[0-9]+\]|rx_valid|phy_rst_n|rate_half|sideband\[[0-9]+\])$}
+set clock_ports {core_clk scan_clk m0_phy_full_clk m0_phy_half_clk m1_phy_full_clk m1_phy_half_clk
+    m2_phy_full_clk m2_phy_half_clk m3_phy_full_clk m3_phy_half_clk}
+set phy_count 0
+set buffered 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[regexp $phy_pattern $name]} {
+        incr phy_count
+        continue
+    }
+    if {$name in $clock_ports || [regexp {^scan_(in|out)\[(16|17|18|19)\]$} $name]} {
+        continue
+    }
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        error "floorplan: port $name joins no cell"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$buffered]
+    set buffer_net [odb::dbNet_create $block port_buffer_${buffered}_net]
+    if {[$port getIoType] eq "INPUT"} {
+        # The buffer takes over every load of the input.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+    } elseif {[$port getIoType] eq "OUTPUT"} {
+        # The port moves to a net of its own that the buffer drives. Its old
+        # net is renamed, since a net that keeps the port's name is written
+        # out as a second driver.
+        $port connect $buffer_net
+        if {[$net getName] eq $name} {
+            $net rename port_buffer_${buffered}_in
+            $buffer_net rename $name
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+    } else {
+        error "floorplan: port $name is neither an input nor an output"
+    }
+    incr buffered
+}
+if {$phy_count != 4 * 147} {
+    error "floorplan: found $phy_count PHY data ports, expected [expr {4 * 147}]"
+}
+puts "floorplan: $buffered port buffers, $phy_count PHY data ports left to the partitions"
+
 # ROWS
 # Rows keep one site from every macro and partition side and two rows from
 # their north and south edges. The slivers left between the partitions hold
