@@ -5,6 +5,7 @@ set round $::env(ECO_ROUND)
 set mode $::env(ECO_MODE)
 open_extracted $::env(ECO_INPUT) $::env(ECO_SDC) $build_dir/5_4_hold_${mode}_$round.spef
 source [file dirname [info script]]/phy_hold.tcl
+source [file dirname [info script]]/far_ties.tcl
 
 # The worst hold slack at FF over every path group: find_timing_paths gives
 # one path a group, in no order of slack, so the first alone can be another
@@ -36,7 +37,10 @@ if {$worst < $::env(ECO_MARGIN)} {
     # against their neighbours on M2 to M6), and the later passes, which give
     # the router more nets but keep the wires of the nets it had, left the
     # same 44 until the round stopped with an error after six routes.
-    eco_round {} hold_last_${mode}_$round FF $::env(ECO_MARGIN) 10 2 \
+    # Far tie loads move to tie cells beside them in the same route
+    # (far_ties.tcl): a changed-net route of the closing tie ECO on the
+    # database so routed can stop on pins that it did not route.
+    eco_round [list move_far_ties 10.0] hold_last_${mode}_$round FF $::env(ECO_MARGIN) 10 2 \
         $build_dir/reports/5_4_hold_${mode}_${round}_drc.rpt signal
     set cells [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
     check_placement
