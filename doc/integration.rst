@@ -13,7 +13,11 @@ from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
 plan". It describes release 1.3, whose views come from the release rebuild
 ``release_1.3`` of both levels (``runs/release_1.3.rst``). Figures come from
-that run unless a figure names another. The top
+that run unless a figure names another. The reference of the asynchronous
+inputs in the port budgets and the timing of the switch's leg gates are
+those of the tree since then; the partition's rebuild ``release_1.4`` gave
+the sign-off figures of ``release_1.3``, and the hand-off views of the new
+tree are not yet written. The top
 keeps the outline of ``route_15`` (360.936 x 119.34 um, 43,074 um2) at
 47.51% utilization, because the outline at 53% could not be routed (plan,
 Outline at 53%). Figures that time or power a register file rest on the
@@ -143,11 +147,17 @@ Each module selects its word clock with ``mN_rate_half``, which is
 asynchronous at the pin. Inside the partition a glitch-free switch passes
 the request through two falling-edge flops of each leg, so one leg stops
 before the other starts and no pulse at the switch output is shorter than a
-high phase of the running leg. The rate-switch run measured 499 ps as the
-shortest pulse, with 5,258 flits sent and released and none lost or
-duplicated (``make rate-switch-netlist`` on the partition netlist of
-``release_1.3``, as on ``release_1.2``, ``release_1.1``, ``release_1.0``
-and ``route_7`` before it).
+high phase of the running leg. That holds when each leg's enable settles
+while its clock is low at the leg gate and does not move before the falling
+edge has passed the gate. The partition's flow times this on the routed
+layout with both legs live, as a clock-gating setup and hold check on each
+leg gate for the rising and the falling enable, at SS and FF: the least
+slack is +301.0 ps of setup (full leg, SS) and +55.8 ps of hold (half leg,
+FF) in ``release_1.4`` (``runs/wce_link/switch_gates_release_1.4.txt``),
+and the flow stops where one is negative. The rate-switch run on the
+partition netlist of ``release_1.4`` measured 499 ps as the shortest pulse,
+with 5,258 flits sent and released and none lost or duplicated (``make
+rate-switch-netlist``); that run uses cells without delays.
 
 Link training drives the switch in this order:
 
@@ -269,7 +279,8 @@ taken to arrive at the neighbour's registers with the insertion given.
      -
      - 0 to 5000 ps
    * - ``core_rst_n``, ``mN_phy_rst_n``, ``mN_rate_half``
-     - none
+     - none; input delay 0 on the virtual clock ``core_clk_async_virtual``,
+       which starts the bounded paths
      - at most 1000 ps, no hold
      - at most 1000 ps, no hold
      - 0 to 5000 ps from ``scan_clk``
@@ -486,13 +497,15 @@ Open items
 
 - The top is not signed off. Sign-off of ``release_1.3`` is ``SIGNOFF OPEN``
   on the ``parasitics`` check (596 PHY nets, whose ports lie on the
-  partitions' own pins, have no top-level wire) and the ``port_buffers``
-  item (607 PHY inputs meet their buffers inside the partitions), two rows
-  of the tool that every run since ``route_15`` had as well and that
-  second runs on the final databases of ``release_1.0`` and ``release_1.2``
-  gave again (``runs/wce_top/tool_rows_release_1.0.txt`` and
-  ``runs/wce_top/tool_rows_release_1.2.txt``), and on the die-area goal
-  below.
+  partitions' own pins, have no top-level wire, a ``tool:`` row), on the
+  ``port_buffers`` item, and on the die-area goal below. ``port_buffers``
+  named 607 ports: the 588 PHY data ports, each of which meets one of the
+  partition's own port buffers inside the partition, which the check does
+  not open (a ``tool:`` row), and at least 19 top ports among ``scan_in``,
+  ``scan_out``, ``scan_en``, ``test_mode`` and ``status`` that had no
+  buffer in that layout. The flow now gives each top port that is neither a
+  PHY data port nor a clock a buffer of its own; its rebuild of the top has
+  not reached sign-off.
 - The top's utilization is 47.51% against 53% (``release_1.3``), and its
   die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
   could not be routed (plan, Outline at 53%).

@@ -375,7 +375,14 @@ hold at SS and FF in every mode.
 Case analysis is set on the synchronized enables, not on ``rate_half``,
 because the enables are what gate the legs. With one leg held off,
 ``phy_full`` and ``phy_half`` are physically exclusive behind the switch and
-need no clock group.
+need no clock group. No mode therefore times the leg gates, and the rate
+changes in use. The partition's flow times them on the routed layout at SS
+and FF with both legs live (``constraints/wce_link/switch.sdc``, stages
+``switch_gates_SS`` and ``switch_gates_FF``): each leg gate, an AND of its
+word clock and an enable from a falling-edge flop of that clock, gets a
+clock-gating setup check against the rising edge and a hold check against
+the falling edge at the gate, for the rising and the falling enable, and the
+flow stops where a slack is negative.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -446,7 +453,11 @@ time, and FIFO data crosses only behind its pointer. Each crossing path gets
 ``set_max_delay -ignore_clock_latency`` of 1.0 ns, one period of the faster
 clock in both functional modes, and ``set_false_path -hold``. Bits of one
 value then cannot skew by more than one destination cycle, and a sample is
-the old or the new code.
+the old or the new code. The asynchronous inputs (``rate_half``,
+``phy_rst_n``, ``core_rst_n`` and their ``mN_`` ports at the top) get the
+same bound and no hold. A bound from a port times only paths that start at a
+clock, so at both levels they have an input delay of 0 on a virtual clock,
+``core_clk_async_virtual``, that stands for their unrelated source.
 
 .. list-table::
    :header-rows: 1

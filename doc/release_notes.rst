@@ -1,6 +1,66 @@
 Magnesite-WCE release notes
 ===========================
 
+Since release 1.3 (not released)
+--------------------------------
+
+The tree carries three corrections to what sign-off and the flow judge:
+the top buffers every port that is not a PHY data port or a clock, the
+asynchronous inputs of both levels are referred to a virtual clock so that
+their one-period bound times paths, and the partition's flow times the rate
+switch's leg gates. The documents correct the ``rfd`` bit, the promise
+about refusals within the word-clock limit and nine rules that they left
+open. The RTL is that of release 1.2. Its rebuild ``release_1.4``
+(``runs/release_1.4.rst``) signed off the partition and has not reached the
+top's sign-off, so release 1.3 stays the release.
+
+What changed
+~~~~~~~~~~~~
+
+- Top floorplan (``flow/wce_top/floorplan.tcl``): each of the 677 ports
+  that is neither one of the 588 PHY data ports nor a clock gets a
+  ``BUFx4`` of its own, so that its net joins the pin to that buffer alone
+  (``db_data``, ``db_header``, ``db_valid``, ``db_credit``, ``status``,
+  ``core_rst_n``, ``scan_en``, ``test_mode``, and ``scan_in`` and
+  ``scan_out`` of chains 0 to 15; chains 16 to 19 keep the buffers of their
+  stitch).
+- Constraints of both levels: the asynchronous inputs (``rate_half``,
+  ``phy_rst_n``, ``core_rst_n`` and their ``mN_`` ports) have an input
+  delay of 0 on the virtual clock ``core_clk_async_virtual``, so that their
+  bound of one period and no hold is in force on every path from them.
+- Flat timing fails on any unconstrained endpoint in ``full_rate`` and
+  ``half_rate``, and in ``scan_shift`` on any outside the switches' enable
+  flops named in the top's shift constraints.
+- Partition flow: stages ``switch_gates_SS`` and ``switch_gates_FF`` time
+  the rate switch's leg gates on the routed partition with both legs live,
+  a clock-gating setup and hold check on each gate for the rising and the
+  falling enable, and stop where a slack is negative
+  (``constraints/wce_link/switch.sdc``).
+- Top closing ECOs, commit 6ef5aec: a tie load far from its tie cell goes
+  to a tie cell beside it within the closing hold ECO's route of every
+  signal net (``flow/wce_top/far_ties.tcl``), since the tie ECO's route of
+  its changed nets did not converge on this layout.
+- ``make check-port-buffers`` fails where the top's ``port_buffers`` item
+  names a port outside the 588 PHY data ports.
+- Documents: ``rfd`` shows the room in the module clock before its word;
+  within the word-clock limit a module can be refused for a full FIFO now
+  and then while the phases of two modules cross; and the interface note
+  gives the status and configuration timing, the latency at the ports,
+  ``core_ready`` at a core reset, the unselected word clock, retraining in
+  the selected word clock, the sender's stop counted from the sideband pins
+  and the credit loop as 5 + T.
+
+Results so far
+~~~~~~~~~~~~~~
+
+- ``wce_link``: ``SIGNOFF PASS``, 27 checks, every figure as in release
+  1.3; leg gates +301.0 ps of setup and +55.8 ps of hold at least
+  (``runs/wce_link/switch_gates_release_1.4.txt``); bench, word-clock runs,
+  reset runs on the netlist, rate switch, four-state, scan shift and
+  floorplan checks pass.
+- ``wce_top``: through the closing setup ECO without a routing violation;
+  not signed off on the new layout.
+
 Release 1.3
 -----------
 
@@ -76,9 +136,10 @@ Open items
 Each stands in ``signoff/pending`` with its figure and reason.
 
 - ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
-  (``tool:``): the same 596 PHY nets without a top-level wire, and 607 PHY
-  inputs (606 in release 1.2) whose buffers lie inside the partitions.
-  Tried again on the final databases of release 1.2 with the same result.
+  (``tool:``): the same 596 PHY nets without a top-level wire, and 607
+  ports (606 in release 1.2): the 588 PHY data ports, which meet their
+  buffers inside the partitions, and at least 19 top ports without a buffer,
+  a miss of the layout, that the row did not name. Tried again on the final databases of release 1.2 with the same result.
   Flat timing of both levels stands in for their timing.
 - ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
   43,074 um2 against 39,000 um2, 47.51% against 53%, for the reason given
@@ -162,8 +223,10 @@ Open items
 Each stands in ``signoff/pending`` with its figure and reason.
 
 - ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
-  (``tool:``): the same 596 PHY nets without a top-level wire, and 606 PHY
-  inputs (604 in release 1.1) whose buffers lie inside the partitions.
+  (``tool:``): the same 596 PHY nets without a top-level wire, and 606
+  ports (604 in release 1.1): the 588 PHY data ports, which meet their
+  buffers inside the partitions, and at least 18 top ports without a buffer,
+  a miss of the layout, that the row did not name.
   Flat timing of both levels stands in for their timing.
 - ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
   43,074 um2 against 39,000 um2, 47.52% against 53%, for the reason given
@@ -257,8 +320,10 @@ Open items
 Each stands in ``signoff/pending`` with its figure and reason.
 
 - ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
-  (``tool:``): the same 596 PHY nets without a top-level wire and 604 PHY
-  inputs whose buffers lie inside the partitions as in release 1.0. Flat
+  (``tool:``): the same 596 PHY nets without a top-level wire and 604
+  ports as in release 1.0: the 588 PHY data ports, which meet their buffers
+  inside the partitions, and at least 16 top ports without a buffer, a miss
+  of the layout, that the row did not name. Flat
   timing of both levels stands in for their timing.
 - ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
   43,074 um2 against 39,000 um2, 47.64% against 53%, for the reason given
@@ -359,7 +424,9 @@ Each stands in ``signoff/pending`` with its figure and reason.
 - ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
   (``tool:``): the 596 PHY nets have no top-level wire, because the block's
   PHY ports lie on the partitions' own pins, and the checks do not open the
-  partitions (604 PHY inputs meet their buffers inside them). Flat timing of
+  partitions; of the 604 ports that ``port_buffers`` named, the 588 PHY
+  data ports meet their buffers inside them, and at least 16 were top ports
+  without a buffer, a miss of the layout that the row did not name. Flat timing of
   both levels stands in for their timing. Both checks, run again on the
   release's final databases, gave the same counts
   (``runs/wce_top/tool_rows_release_1.0.txt``).

@@ -125,8 +125,9 @@ Sign-off, from the run's own output::
      - 0, 0
 
 The partition's figures equal those of ``route_8``. The top's open items
-are the two ``tool:`` rows on the PHY nets (596 nets without parasitics, 604
-ports without a buffer at the top) and the die-area goal, as in
+are the two ``tool:`` rows on the PHY nets (596 nets without parasitics;
+604 ports without a buffer at the top, the 588 PHY data ports and at least
+16 other top ports, a miss of the layout) and the die-area goal, as in
 ``route_16``. Against ``route_16`` the top reads setup +85.1 ps (+82.5),
 hold +5.4 ps at FF in both modes (+7.1 in function, +0.4 in ``scan_shift``)
 and the same IR drop and power.

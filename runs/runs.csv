@@ -136,3 +136,11 @@ wce_top,release_1.3,setup_eco,full_rate,0.0,0.0,6.9,0,,29394.9,24980,26f7fa2
 wce_top,release_1.3,slew_eco,full_rate,0.0,0.0,6.9,0,0,29395.4,24982,d404aa0
 wce_top,release_1.3,signoff,full_rate,0.0,0.0,6.9,0,0,3672.7,24964,d404aa0
 wce_top,release_1.3,signoff,scan_shift,0.0,0.0,6.9,0,0,3672.7,24964,d404aa0
+wce_link,release_1.4,global_route,full_rate,0.0,0.0,8.0,0,,3095.0,19563,86381fe
+wce_link,release_1.4,signoff,full_rate,0.0,0.0,6.5,0,0,3102.3,19687,86381fe
+wce_top,release_1.4,global_route,full_rate,0.0,0.0,-0.9,0,,29510.1,26097,86381fe
+wce_top,release_1.4,shift_eco,scan_shift,0.0,0.0,8.0,0,,29516.6,26205,86381fe
+wce_top,release_1.4,eco,full_rate,0.0,0.0,5.3,0,0,29520.0,26243,86381fe
+wce_top,release_1.4,hold_eco,full_rate,,,5.4,0,0,,,6ef5aec
+wce_top,release_1.4,hold_eco,scan_shift,,,5.4,0,0,,,6ef5aec
+wce_top,release_1.4,setup_eco,full_rate,0.0,0.0,5.4,0,,29520.5,26251,6ef5aec

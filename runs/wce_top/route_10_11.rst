@@ -282,7 +282,8 @@ recorded in ``runs/signoff.csv`` as the top's, gives:
    * - ``electrical``
      - FAIL, 163 pins over the slew limit
      - FAIL, 152 pins (the slew repair is in the ECO that did not run),
-       and ``port_buffers`` on the 608 PHY inputs (``tool:`` row)
+       and ``port_buffers`` on 608 ports (the 588 PHY data ports and at
+       least 20 top ports without a buffer)
 
 ``SIGNOFF FAIL wce_top (not signed off): 23 passed; failed: routing, lvs,
 slack, clocks, electrical; open: parasitics`` (``routing`` and ``lvs``

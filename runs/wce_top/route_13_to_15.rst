@@ -95,8 +95,8 @@ violation after 24 minutes. Sign-off of ``route_13``::
      - every pin within the limit; only the stale pending row fails
    * - ``electrical``
      - 152 pins over the slew limit, worst 1.19 ns (``test_mode``)
-     - 44 pins, worst 589 ps; ``port_buffers`` on the PHY inputs
-       (``tool:`` row)
+     - 44 pins, worst 589 ps; ``port_buffers`` on the PHY data ports and
+       top ports without a buffer
 
 Setup +48.2 ps at SS. The clock tree had been routed again as well, and the
 input wire of one leaf (``clkbuf_leaf_120_clk_regs``) read 68 ps at FF.
@@ -207,7 +207,8 @@ first run against ``route_14``:
      - pass, stale row
    * - ``electrical``
      - 40 pins over the slew limit, worst 556 ps
-     - no pin over; ``port_buffers`` on the 607 PHY inputs (``tool:`` row)
+     - no pin over; ``port_buffers`` on 607 ports (the 588 PHY data ports
+       and at least 19 top ports without a buffer)
    * - ``parasitics``
      - 596 PHY nets (``tool:`` row)
      - 596 PHY nets (``tool:`` row)

@@ -15,22 +15,28 @@ times.
 ![wce_top routed in the release rebuild release_1.3, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. **The design
-is not signed off.** Release 1.3 (`doc/release_notes.rst`) is one build
-of both levels from a clean clone with an empty build folder (run
-`release_1.3`). The top failed one slew pin at its first sign-off, and the
-closing slew ECO written for it ran on the same build. The
-partition `wce_link` is SIGNOFF PASS. The top `wce_top` meets every timing,
-clock, slew, routing, DRC, LVS, IR and power item of its sign-off in every
-mode and corner and reads `SIGNOFF OPEN`: open are two `tool:` rows on the
-PHY nets, whose top-level ports lie on the partitions' own pins
-(`parasitics` and `port_buffers`), and the die-area goal. The top's
-utilization is 47.51% against 53%: the outline that 53% gives was tried
-four times and could not be routed (`runs/wce_top/outline_53.rst`).
+is not signed off.** The last release is 1.3 (`doc/release_notes.rst`, run
+`release_1.3`): the partition `wce_link` is SIGNOFF PASS, and the top
+`wce_top` meets every timing, clock, slew, routing, DRC, LVS, IR and power
+item of its sign-off and reads `SIGNOFF OPEN` on the PHY nets' parasitics
+(a `tool:` row), on `port_buffers` and on the die-area goal. Of the 607
+ports that `port_buffers` named in `release_1.3`, the 588 PHY data ports lie
+on the partitions' own pins (a `tool:` row), and at least 19 others were top
+ports without a buffer, a miss of that layout. The tree now gives those
+ports buffers, refers the asynchronous inputs of both levels to a virtual
+clock so that their one-period bound is in force, and times the rate
+switch's leg gates. Its rebuild `release_1.4`, from an empty build folder,
+signed off the partition (SIGNOFF PASS, every figure as in `release_1.3`)
+and took the top through its closing setup ECO; the top has no sign-off on
+the new layout yet (Status). The top's utilization is 47.51% against 53%:
+the outline that 53% gives was tried four times and could not be routed
+(`runs/wce_top/outline_53.rst`).
 
 ## Targets and results
 
 Every figure is of the release rebuild `release_1.3` (commits in Status)
-unless the row names another run.
+unless the row names another run. The partition's sign-off in
+`release_1.4` gave the same figures.
 
 | target | limit | measured | run, check |
 |---|---|---|---|
@@ -55,14 +61,15 @@ unless the row names another run.
 | IR drop, top | at most 1.5% | 1.13% (VSS), 1.125% (VDD) | top sign-off |
 | top power | (reported) | 177.2 mW (TT, workload): 158.5 mW in macros, the four partitions and the 14 register files, 77.3 mW of it in the register files (5.52 mW each); 18.7 mW in the top's own cells | top sign-off (estimate) |
 | `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 357.8 ps, 57.0 ps skew at most over 7,331 sinks (SS; 235.6 ps and 58.8 ps at FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF |
-| flat timing over both levels | no negative slack | +33.2 ps setup (SS, inside `u_link3` on the FIFO read path), +6.5 ps hold (FF) in every mode; PHY rx hold +22.3 ps (FF, `scan_shift`), sideband hold +33.9 ps (FF, `half_rate`); partitions to the top +10.8 ps hold (FF, `scan_shift`); 4 endpoints without timing in function and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift` |
+| flat timing over both levels | no negative slack | +33.2 ps setup (SS, inside `u_link3` on the FIFO read path), +6.5 ps hold (FF) in every mode; PHY rx hold +22.3 ps (FF, `scan_shift`), sideband hold +33.9 ps (FF, `half_rate`); partitions to the top +10.8 ps hold (FF, `scan_shift`); 4 endpoints without timing in function (the D pins of each partition's `u_phy_reset_sync.stage1`, reached from `mN_phy_rst_n`, which had no input delay; timed from commit 86381fe on, not yet flat) and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `parasitics` and `electrical` open on their `tool:` rows, `goals` on the die area | top sign-off (open) |
 | top die area | at most 39,000 um2 | 43,074 um2 (360.936 x 119.34 um) | top sign-off (open) |
 | top utilization, every level's cells | 53% | 47.51% | `make check-floorplan-top-final` (open); best trial of the 53% outline left 2,578 global-route overflows |
 | channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | `make check-floorplan-top-final` |
 | SLVT share | at most 32% of cells | 7.50% partition (1,477 of 19,687); 8.05% (8,350 of 103,712 cells) both levels | `make check-floorplan-link-final`, `make check-floorplan-top-final` |
+| rate switch's leg gates, routed partition | no negative clock-gating slack, both directions, SS and FF | +301.0 ps setup (full leg, SS), +55.8 ps hold (half leg, FF) in `release_1.4` (`runs/wce_link/switch_gates_release_1.4.txt`) | partition flow stages `switch_gates_SS`, `switch_gates_FF` |
 | rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,258 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` |
-| word clocks at 0 to -200 ppm, full load | no refusal, at least 990 flits per 1,000 cycles | seeds 13 to 16: no refusal, lowest window 999; seed 16 with module 0 at +100 ppm: no refusal, 999 (`runs/ppm.txt`) | `make bench-ppm` |
+| word clocks at 0 to -200 ppm, full load | at least 990 flits per 1,000 cycles; the bench also fails on any refusal | seeds 13 to 16: no refusal, lowest window 999; seed 16 with module 0 at +100 ppm: no refusal, 999 (`runs/ppm.txt`) | `make bench-ppm` |
 | each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist (`runs/reset_alone.txt`) | `make bench`, `make bench-netlist` |
 | scan shift | every chain shifts | 4 chains of the partition's final netlist, 20 chains of the top's final netlist | `make scan-shift-link-final`, `make scan-shift-top-final` |
 | hand-off views | the top's views time its ports as sign-off does | passes: every pin of the abstract and Liberty matches the netlist; functional ports within 54.3 ps of sign-off (tolerance 60 ps), PHY ports within 0.1 ps; in shift `core_rst_n` 116.6 ps optimistic at SS against a tolerance of 120 ps (117.5 ps in `release_1.2`, 121.8 ps and a failure in `release_1.1`), the views' hold optimistic by up to 65.1 ps at `scan_in` (SS) | `make handoff-check` (`runs/handoff_release_1.3.txt`) |
@@ -73,26 +80,28 @@ SRAM view with a 10% derate, so they are estimates.
 ## Status
 
 Release 1.3 (`doc/release_notes.rst`). Every figure above comes from the
-release rebuild `release_1.3` unless its row names another run or commit
-(record `runs/release_1.3.rst`). Both levels were built from a clean clone
-of commit 26f7fa2 with an empty build folder by `make signoff`. Commit
-26f7fa2 gives the top's PHY virtual clocks the partition's measured
-module-clock arrival (278.4 ps at SS) in place of the figure of `route_8`
-(280.5 ps). The partition's databases came out equal, byte for byte, to
-those of `release_1.2`, and it passed sign-off at the first run. The top's
-first sign-off failed one slew pin (`wire2000/A`, 335.4 ps at SS against
-320 ps, on a scan-enable branch that the closing hold ECO's reroute had
-lengthened). Commits 6133804 and d404aa0 add a closing slew ECO
-(`5_7_slew_eco`), and a `make` of commit d404aa0 in the same folder kept
-every stage up to the setup ECO by its content stamp and ran the new stage,
-the finish, the top's sign-off, its own checks, `make handoff` and `make
-handoff-check`. A build of commit d404aa0 from an empty folder was not
-made. Later commits change only documents, run records and the generated
-hand-off files: on commit 3a1ac55, the release records, `make link-signoff
-top-signoff` in the release folder kept every flow stage by its content
-stamp and signed off both levels again (`wce_link` SIGNOFF PASS, 28 checks
-with the record check; `wce_top` SIGNOFF OPEN, 27 pass, its record check
-among them). `.ci/run` passed on a clean clone of commit 3a1ac55 (538 s).
+release rebuild `release_1.3` (record `runs/release_1.3.rst`, both levels
+from a clean clone of commit 26f7fa2, the closing slew ECO of commit d404aa0
+run on the same build) unless its row names another run.
+
+Rebuild `release_1.4` (record `runs/release_1.4.rst`), on this tree from an
+empty build folder: the partition, with the constraints and leg-gate stages
+of commit 86381fe, passed sign-off (SIGNOFF PASS, 27 checks) with every
+figure of `release_1.3`, and `make bench`, `make bench-ppm`, `make
+bench-netlist`, `make rate-switch-netlist`, `make rate-switch`, `make
+four-state`, `make scan-shift-link-final` and `make
+check-floorplan-link-final` passed. The top, with the 677 port buffers of
+commit 86381fe and the far-tie move of commit 6ef5aec, ran without a
+violation through global route (no overflow), detailed route, the shift,
+functional and closing hold ECOs (+5.4 ps of hold at FF in both modes on
+the flow's extraction), the tie ECO (nothing left to move) and the setup ECO
+(+58.8 ps at SS, nothing to swap). Its closing slew ECO found one input over
+310 ps (`_25386_/B`, 337.0 ps at SS), and its route of the changed nets
+stopped on a scan-enable pin without an access point (DRT-1231) and was
+still routing when this status was written; the top's finish, GDS,
+sign-off, flat timing, trees, hand-off and `make check-port-buffers` have
+not run on the new layout.
+
 
 Closed:
 
@@ -108,11 +117,22 @@ Closed:
   mutant and coverage bars pass at both levels; the round-robin tie run
   kills the last surviving mutant that could change an output, and the plan
   argues why the others cannot.
-- The word-clock run: with the FIFO read every third cycle, no module is
-  refused at 0 to -200 ppm, nor with one module at +100 ppm, and the
-  interface limits the four modules to one flit a core cycle in all.
+- The word-clock run: with the FIFO read every third cycle, the runs of
+  `make bench-ppm` refuse no flit at 0 to -200 ppm, nor with one module at
+  +100 ppm. The interface limits the four modules to one flit a core cycle
+  in all, and within that limit allows a refusal now and then while the
+  phases of two modules cross (`doc/interface.rst`, Latency and
+  throughput).
 - Constraints for `full_rate`, `half_rate` and `scan_shift` at both levels,
-  the top's crossings, and the endpoints without timing named in them.
+  the top's crossings, the asynchronous inputs referred to the virtual clock
+  `core_clk_async_virtual` at both levels so that their one-period bound
+  times every path from them, and the endpoints left without timing in
+  shift named in them; flat timing fails on any other.
+- The rate switch's leg gates timed on the routed partition with both legs
+  live, a clock-gating setup and hold check on each gate at SS and FF in
+  both directions (flow stages `switch_gates_SS` and `switch_gates_FF`,
+  which stop where a slack is negative): least slack +301.0 ps of setup and
+  +55.8 ps of hold (`runs/wce_link/switch_gates_release_1.4.txt`).
 - The partition, routed to GDS with its trees, repairs, hold ECO and views
   (each corner's Liberty written in a session of its own), SIGNOFF PASS in
   every mode and corner and within its die-area goal.
@@ -143,16 +163,27 @@ Closed:
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
 
+- The top's rebuild `release_1.4` has not reached sign-off (Status). Until
+  it does, the port buffers, the asynchronous inputs' reference at the top
+  and the flat timing that fails on an unconstrained endpoint are in the
+  tree but not measured on the top's layout, and the figures above remain
+  those of `release_1.3`. The slew ECO's and the tie ECO's routes of their
+  changed nets stop on scan-enable pins without access points on this
+  layout (`u_window.gen_slice[0].u_slice.forward_data[8]` and
+  `gen_boundary[2].u_boundary.refusals_gray[11]`, SE), give the router
+  those nets, and left three shorts on the scan-enable net `net6293` in
+  the tie ECO's fallback to every signal net; the tie ECO's move now rides
+  in the closing hold ECO's route, which routed clean.
 - The PHY nets: their ports lie on the partitions' pins, so they have no
-  top-level wire, and the parasitics and port-buffer checks cannot see
-  inside that connection (`tool:` rows; the same 596 nets with `signoff`
-  1.6d in `route_17`, `release_1.0`, `release_1.1`, `release_1.2` and
-  `release_1.3`, and in second runs on the final databases of
-  `release_1.0` and `release_1.2`, `runs/wce_top/tool_rows_release_1.0.txt`
-  and `runs/wce_top/tool_rows_release_1.2.txt`; 604 ports in `release_1.0`
-  and `release_1.1`, 606 in `release_1.2`, 607 in `release_1.3`). The
-  requirements place the partitions against the top's south edge, where
-  the PHY pins are. Flat timing stands in for their timing.
+  top-level wire, and the parasitics check cannot see inside that
+  connection (`tool:` row, the same 596 nets in every run since
+  `route_15`). The `port_buffers` item of `release_1.3` named 607 ports:
+  the 588 PHY data ports, which meet the partition's own port buffers
+  inside it, where the check does not look (`tool:`), and at least 19
+  top ports without a buffer, a miss of that layout that no kept report
+  names (the pending row). The requirements place the partitions against
+  the top's south edge, where the PHY pins are. Flat timing stands in for
+  the PHY nets' timing.
 - The top's utilization (47.51% against 53%) and die area (43,074 um2
   against 39,000). Between two register-file pairs only the merge channel
   and M6 over the row carry east-west wires, about 15% fewer tracks than
@@ -208,6 +239,8 @@ platform in `$FLOW_HOME`, OpenROAD and OpenSTA (`sta`), Yosys with
 | `make check-floorplan-link-final`, `make check-floorplan-top-final` | utilization, channels, pins, chains, routing layers and SLVT share on the routed databases |
 | `make flat-timing`, `make clock-trees` | flat timing of both levels in `sta` with each copy's SPEF, and insertion and skew of the routed trees, from the sign-off outputs |
 | `make four-state`, `make rate-switch`, `make rate-switch-netlist`, `make scan-shift-link-final`, `make scan-shift-top-final` | the project's other own checks |
+| `make check-port-buffers` | fails where the top's sign-off item `port_buffers` names a port outside the 588 PHY data ports (`PORT_BUFFERS_BAD=tests/cases/port_buffers_unbuffered_scan_en.py` checks a changed copy instead) |
+| `make link-switch-gates-bad` | the partition's leg-gate stage on a bad input (`tests/cases/switch_gates_late_enable.sdc`), which must stop |
 | `make bench-ppm`, `make bench-netlist` | the testbench with the four word clocks at 0 to -200 ppm over 200,000 cycles and one run with module 0 at +100 ppm, and the reset runs on the partition's final netlist (not in CI) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels from their final databases into `build/handoff`: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, standalone SDC by mode and corner, the PHY black box and the south pin order (the last three also in `handoff/`); the check reads the top's abstract and Liberty back and times its ports against the top's sign-off (not in CI) |
 | `make top-outline-53` | placement and global route of the outline at 53% in a build folder of its own, with `OUTLINE_M6=open` for M6 over the partitions (plan, Outline at 53%) |
