@@ -87,8 +87,10 @@ the flow's estimate or extraction):
      - one input over 310 ps, ``_25386_/B`` at 337.0 ps at SS, a buffer at
        (209.2, 87.4) from ``place4719/Y``; the route of its changed nets
        stopped on ``gen_boundary[2].u_boundary.refusals_gray[11]`` SE
-       without an access point (DRT-1231) in its first pass and was in its
-       second pass when this record was written
+       without an access point (DRT-1231) in its first pass, left 15
+       violations in its second, each time giving the router one more net,
+       and was stopped in its third pass; the top's flow ends there in this
+       rebuild
 
 The tie ECO's failure
 ---------------------

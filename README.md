@@ -97,10 +97,11 @@ functional and closing hold ECOs (+5.4 ps of hold at FF in both modes on
 the flow's extraction), the tie ECO (nothing left to move) and the setup ECO
 (+58.8 ps at SS, nothing to swap). Its closing slew ECO found one input over
 310 ps (`_25386_/B`, 337.0 ps at SS), and its route of the changed nets
-stopped on a scan-enable pin without an access point (DRT-1231) and was
-still routing when this status was written; the top's finish, GDS,
-sign-off, flat timing, trees, hand-off and `make check-port-buffers` have
-not run on the new layout.
+stopped on a scan-enable pin without an access point (DRT-1231), left 15
+violations in its second pass and was stopped in its third; the top's
+finish, GDS, sign-off, flat timing, trees, hand-off and `make
+check-port-buffers` have not run on the new layout. `.ci/run` passed on a
+clean clone of commit d0e0653 (about 450 s).
 
 
 Closed:
@@ -169,7 +170,7 @@ figures):
   tree but not measured on the top's layout, and the figures above remain
   those of `release_1.3`. The slew ECO's and the tie ECO's routes of their
   changed nets stop on scan-enable pins without access points on this
-  layout (`u_window.gen_slice[0].u_slice.forward_data[8]` and
+  layout (the slew ECO's was stopped in its third pass) (`u_window.gen_slice[0].u_slice.forward_data[8]` and
   `gen_boundary[2].u_boundary.refusals_gray[11]`, SE), give the router
   those nets, and left three shorts on the scan-enable net `net6293` in
   the tie ECO's fallback to every signal net; the tie ECO's move now rides
