@@ -175,6 +175,12 @@ figures):
   those nets, and left three shorts on the scan-enable net `net6293` in
   the tie ECO's fallback to every signal net; the tie ECO's move now rides
   in the closing hold ECO's route, which routed clean.
+  `make check-port-buffers` and flat timing's new failure on an
+  unconstrained endpoint read the top's sign-off output, so neither has
+  yet run, on the top or on its bad input
+  (`tests/cases/port_buffers_unbuffered_scan_en.py`,
+  `tests/cases/flat_unreferenced_async.patch`); neither is yet seen to
+  fail.
 - The PHY nets: their ports lie on the partitions' pins, so they have no
   top-level wire, and the parasitics check cannot see inside that
   connection (`tool:` row, the same 596 nets in every run since
