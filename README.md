@@ -170,11 +170,12 @@ figures):
   tree but not measured on the top's layout, and the figures above remain
   those of `release_1.3`. The slew ECO's and the tie ECO's routes of their
   changed nets stop on scan-enable pins without access points on this
-  layout (the slew ECO's was stopped in its third pass) (`u_window.gen_slice[0].u_slice.forward_data[8]` and
-  `gen_boundary[2].u_boundary.refusals_gray[11]`, SE), give the router
-  those nets, and left three shorts on the scan-enable net `net6293` in
-  the tie ECO's fallback to every signal net; the tie ECO's move now rides
-  in the closing hold ECO's route, which routed clean.
+  layout (`u_window.gen_slice[0].u_slice.forward_data[8]` and
+  `gen_boundary[2].u_boundary.refusals_gray[11]`, SE) and give the router
+  those nets. The tie ECO's fallback to every signal net left three shorts
+  on the scan-enable net `net6293`, and its move now rides in the closing
+  hold ECO's route, which routed clean; the slew ECO's route was stopped in
+  its third pass.
   `make check-port-buffers` and flat timing's new failure on an
   unconstrained endpoint read the top's sign-off output, so neither has
   yet run, on the top or on its bad input
