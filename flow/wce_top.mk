@@ -86,10 +86,10 @@ top-route: top-groute
 	$(call top_stage,5_2_detail_route,detail_route.tcl,5_1_global_route.odb,5_2_detail_route.odb)
 	$(call top_stage,5_3_shift_eco,shift_eco.tcl,5_2_detail_route.odb,5_3_shift_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
 	$(call top_stage,5_3_eco,eco.tcl,5_3_shift_eco.odb,5_3_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
-	$(call top_stage,5_4_hold_eco,hold_eco.tcl,5_3_eco.odb,5_4_hold_eco.odb,flow/wce_top/hold_round.tcl flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl flow/wce_top/far_ties.tcl)
+	$(call top_stage,5_4_hold_eco,hold_eco.tcl,5_3_eco.odb,5_4_hold_eco.odb,flow/wce_top/hold_round.tcl flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl flow/wce_top/far_ties.tcl flow/wce_top/slow_inputs.tcl)
 	$(call top_stage,5_5_tie_eco,tie_eco.tcl,5_4_hold_eco.odb,5_5_tie_eco.odb,flow/eco/eco_round.tcl flow/wce_top/far_ties.tcl)
 	$(call top_stage,5_6_setup_eco,setup_eco.tcl,5_5_tie_eco.odb,5_6_setup_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
-	$(call top_stage,5_7_slew_eco,slew_eco.tcl,5_6_setup_eco.odb,5_7_slew_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl)
+	$(call top_stage,5_7_slew_eco,slew_eco.tcl,5_6_setup_eco.odb,5_7_slew_eco.odb,flow/eco/eco_round.tcl flow/eco/extract.tcl flow/wce_top/phy_hold.tcl flow/wce_top/slow_inputs.tcl)
 
 # FILL, FINAL DATABASE, EXTRACTION, REPORTS BY MODE AND CORNER
 top-final: top-route
