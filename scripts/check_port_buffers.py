@@ -59,11 +59,15 @@ print(f"item: {status}: {text}")
 # Each timing session lists every port with its direction, three flags (the
 # last marks a clock, the middle one a port held constant by case analysis)
 # and the kind of cell that the port meets. A port that meets logic in a
-# session where it is neither constant nor a clock is one that the item counts.
+# session where it is neither constant nor a clock is one that the item
+# counts, unless it is a clock in another session: the item leaves clock
+# ports out, and core_clk, no clock in scan_shift, meets the core clock
+# mux there (588 ports in the item of release_1.4, 589 without this rule).
 sessions = sorted(out.glob("timing/*/SS/sta.tsv"))
 if not sessions:
     fail(f"no timing sessions under {out}/timing")
 counted = set()
+clocks = set()
 rows = 0
 for session in sessions:
     for line in session.read_text().splitlines():
@@ -74,10 +78,13 @@ for session in sessions:
             fail(f"unparsed port row in {session}: {line}")
         rows += 1
         name, flags, kind = fields[1], fields[3:6], fields[6].split()[0] if fields[6] else ""
+        if flags[2] == "1":
+            clocks.add(name)
         if flags == ["0", "0", "0"] and kind not in ("buffer", "pad"):
             counted.add(name)
 if rows == 0:
     fail("no port rows in the timing sessions")
+counted -= clocks
 
 if status == "pass":
     if counted:
