@@ -217,6 +217,23 @@ proc partition::objects {kind patterns} {
 
 proc partition::create_clock {args} {
   lassign [options create_clock $args {} {-name -period -waveform}] found rest
+  variable clock_map
+  if {[llength $rest] == 0} {
+    # A virtual clock, which the asynchronous inputs' delays refer to, is
+    # the top's virtual clock of the same name and period.
+    set name [dict get $found -name]
+    set clocks [get_clocks -quiet $name]
+    if {[llength $clocks] != 1 || [llength [get_property $clocks sources]] != 0} {
+      error "the top defines no virtual clock $name for the partition's"
+    }
+    set period [get_property $clocks period]
+    if {abs($period - [dict get $found -period]) > 0.01} {
+      error "partition virtual clock $name has period [dict get $found -period], the top's $period"
+    }
+    dict set clock_map $name $name
+    note "partition virtual clock $name is the top's, period [format %g $period]"
+    return
+  }
   lassign [lindex $rest 0] kind ports
   if {$kind ne "ports" || [llength $ports] != 1} {
     error "no flat translation for create_clock on $kind $ports"
@@ -237,7 +254,6 @@ proc partition::create_clock {args} {
   if {abs($period - [dict get $found -period]) > 0.01} {
     error "partition clock [dict get $found -name] has period [dict get $found -period], the top's $clock $period"
   }
-  variable clock_map
   dict set clock_map [dict get $found -name] $clock
   note "partition clock [dict get $found -name] is the top's $clock on $port, period [format %g $period]"
 }
