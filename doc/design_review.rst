@@ -246,9 +246,10 @@ shown, and no requirement was eased. Each row names the testbench run
        behind the head would shorten it but would bring back a rule against
        a read in the cycle after a read.
      - the partition's setup at sign-off: +32.2 ps in ``release_1.1``,
-       +19.4 ps in ``release_1.2`` and ``release_1.3`` (``flit_read`` to ``head_seq[6]``, with
-       the port's budget); flat timing over both levels, with the top's own
-       driver of ``flit_read``, reads the design's worst path at +33.2 ps,
+       +19.4 ps in ``release_1.2`` to ``release_1.4`` (``flit_read`` to
+       ``head_seq[6]``, with the port's budget); flat timing over both
+       levels, with the top's own driver of ``flit_read``, reads the
+       design's worst path at +33.1 ps (``release_1.4``; +33.2 ps before),
        inside the same read side (``read_pointer[1]`` to ``flit_data[12]``
        of ``u_link3``)
    * - R2

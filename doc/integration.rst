@@ -11,15 +11,11 @@ and the test ports on the west and east edges.
 This note gives what the chip needs from the block and what the block needs
 from the chip. Ports, formats and registers are specified in
 "Magnesite-WCE interface" and the budgets are derived in "Magnesite-WCE
-plan". It describes release 1.3, whose views come from the release rebuild
-``release_1.3`` of both levels (``runs/release_1.3.rst``). Figures come from
-that run unless a figure names another. The reference of the asynchronous
-inputs in the port budgets and the timing of the switch's leg gates are
-those of the tree since then; the partition's rebuild ``release_1.4`` gave
-the sign-off figures of ``release_1.3``, and the hand-off views of the new
-tree are not yet written. The top
+plan". It describes release 1.4, whose views come from the release rebuild
+``release_1.4`` of both levels (``runs/release_1.4.rst``). Figures come from
+that run unless a figure names another. The top
 keeps the outline of ``route_15`` (360.936 x 119.34 um, 43,074 um2) at
-47.51% utilization, because the outline at 53% could not be routed (plan,
+47.81% utilization, because the outline at 53% could not be routed (plan,
 Outline at 53%). Figures that time or power a register file rest on the
 kit's typical-only SRAM view and are estimates.
 
@@ -35,7 +31,7 @@ outline and pins.
 
    * - edge
      - ports
-     - pins (``release_1.3``)
+     - pins (``release_1.4``)
    * - south
      - ``mN_phy_full_clk``, ``mN_phy_half_clk``, ``mN_phy_rst_n``,
        ``mN_rate_half``, ``mN_rx_data[127:0]``, ``mN_rx_valid``,
@@ -62,7 +58,7 @@ The floor around the block must give the following:
   PHY budgets below apply at the block's pins, so any chip-level wire or
   repeater on a PHY net is the PHY's share.
 - The queue manager faces the north edge, and ``core_clk`` arrives at the
-  middle of that edge (x = 180.6 um in ``release_1.3``).
+  middle of that edge (x = 180.6 um in ``release_1.4``).
 - The chip grid lands on the block's M7 straps from M8. The block draws its
   current through them alone.
 - Chip routing over the block uses M8 and above. The abstract obstructs M1
@@ -88,8 +84,8 @@ reach its own registers with that insertion.
    * - ``core_clk``
      - fabric PLL, shared with the queue manager
      - 1000 ps
-     - 335.1 / 251.8 / 208.7 ps
-     - 357.8 ps, 57.0 ps over 7,331 sinks with the partitions, at SS;
+     - 341.0 / 258.0 / 215.1 ps
+     - 384.0 ps, 84.6 ps over 7,331 sinks with the partitions, at SS;
        limit 595 ps and 100 ps
    * - ``mN_phy_full_clk``
      - PHY module N word clock, 8 GT/s
@@ -104,7 +100,7 @@ reach its own registers with that insertion.
    * - ``scan_clk``
      - tester
      - 10000 ps
-     - 440.9 / 344.0 / 293.6 ps
+     - 459.2 / 362.7 / 312.2 ps
      -
 
 The module clocks are asynchronous to ``core_clk`` and to each other. At
@@ -289,7 +285,7 @@ The PHY clocks reach no register of the top, so the PHY budgets count from
 virtual clocks whose source latency stands for the module clock's insertion
 inside the partition. The top's constraints set it to the partition's
 mean module-clock arrival as measured on ``release_1.2``, 278.4, 210.2 and
-173.6 ps at SS, TT and FF (the partition of ``release_1.3`` is the same
+173.6 ps at SS, TT and FF (the partition of ``release_1.4`` is the same
 layout), so the PHY's clock must reach its registers with that insertion
 for the budgets to hold. The half-rate leg arrives within 1 ps of it, and
 ``make handoff`` stops where the typed figures and the measurement differ
@@ -297,12 +293,14 @@ by more than 1 ps. ``core_clk``
 budgets count from the mean arrival in the Clocks table, and the queue
 manager's registers must be clocked with the same insertion.
 
-Sign-off of ``release_1.3`` met every port budget in every mode. Its worst
-port slack in ``full_rate``, over every port, was +158.6 ps for setup at SS
-and +41.4 ps for hold at FF (the sign-off columns of
-``runs/handoff_release_1.3.txt``). Flat timing of both levels in
-``release_1.3`` gave +22.3 ps of hold at the PHY receive inputs (FF,
-``scan_shift``) and +33.9 ps at the sideband outputs (FF, ``half_rate``).
+Sign-off of ``release_1.4`` met every port budget in every mode. Its worst
+port slack in ``full_rate``, over every port, was +255.9 ps for setup at SS
+and +35.5 ps for hold at FF (the sign-off columns of
+``runs/handoff_release_1.4.txt``); in ``scan_shift`` its least hold, +0.8 ps
+at SS, is at ``scan_in[0]`` into ``u_link0``. Flat timing of both levels in
+``release_1.4`` gave +3.1 ps of hold at the PHY receive inputs (FF,
+``scan_shift``, ``m0_rx_data[17]``; +106.2 ps in the functional modes) and
++33.9 ps at the sideband outputs (FF, ``half_rate``).
 
 Credits and doorbell beats
 --------------------------
@@ -343,14 +341,14 @@ modules at full rate.
      - run
    * - ``wce_link``, each copy
      - 11.55 mW (clock 2.35 mW, leakage 0.04 mW)
-     - partition sign-off ``release_1.3``
+     - partition sign-off ``release_1.4``
    * - ``fakeregfile_128x64``, each of 14
      - 5.52 mW from the kit's typical view (estimate); the plan's figure,
        set in the top's sign-off configuration, is 2.5 mW
-     - top sign-off ``release_1.3``
+     - top sign-off ``release_1.4``
    * - ``wce_top`` in all, the four partitions included
-     - 177.2 mW (estimate)
-     - top sign-off ``release_1.3``
+     - 177.7 mW (estimate)
+     - top sign-off ``release_1.4``
 
 Static IR drop is limited to 2% of each rail for the block, and the drops
 of the two levels add along the path from the top's M7 straps into a
@@ -366,14 +364,14 @@ partition's rails.
      - run
    * - ``wce_top``
      - 1.5%
-     - 1.125% (7.87 mV)
+     - 1.125% (7.88 mV)
      - 1.130% (7.91 mV)
-     - ``release_1.3``
+     - ``release_1.4``
    * - ``wce_link``
      - 0.5%
      - 0.189% (1.32 mV)
      - 0.183% (1.28 mV)
-     - ``release_1.3``
+     - ``release_1.4``
    * - sum
      - 2%
      - 1.314%
@@ -394,11 +392,11 @@ Routing layers
      - supply
      - left to the level above
    * - ``wce_link``
-     - M2 to M6 (M6 0.75 mm of 81.2 mm, ``release_1.3``)
+     - M2 to M6 (M6 0.75 mm of 81.2 mm, ``release_1.4``)
      - M1 and M2 rails, M5 and M6 straps, pins on M6
      - M7 and up
    * - ``wce_top``
-     - M2 to M7 (M7 10.2 mm of 456.5 mm, ``release_1.3``)
+     - M2 to M7 (M7 10.5 mm of 462.9 mm, ``release_1.4``)
      - M7 straps, M5 straps over the register files
      - M8 and up
 
@@ -455,19 +453,21 @@ clock only the part after its definition point is written, because an STA
 adds the part before it to the port delays itself. Read with the
 partition's netlist and SPEF in OpenSTA, ``full_rate`` at SS gave +39.6 ps
 of setup, as in the partition's sign-off (``route_7``). That reading has not
-been repeated since; the partition's sign-off in ``release_1.3`` gives
+been repeated since; the partition's sign-off in ``release_1.4`` gives
 +19.4 ps.
 
 ``make handoff-check`` reads the top's abstract and Liberty back into
 OpenROAD and OpenSTA, checks their pins against the netlist, times every
 port from the standalone constraints and compares the slack with sign-off
-(``runs/handoff_release_1.3.txt``). On ``release_1.3`` every pin matches,
+(``runs/handoff_release_1.4.txt``). On ``release_1.4`` every pin matches,
 M1 to M7 are obstructed over the whole outline, and the ports time within
-54.3 ps of sign-off in the functional modes (``db_credit``, SS) and within
-116.6 ps in ``scan_shift`` (``core_rst_n``, SS), inside the check's
-tolerances of 60 and 120 ps, so the check passes. It failed on
+49.9 ps of sign-off in the functional modes (``db_credit``, SS) and within
+84.3 ps in ``scan_shift`` (``core_rst_n``, SS, whose hold the views give
+84.3 ps less than sign-off and whose setup 65.5 ps more), inside the
+check's tolerances of 60 and 120 ps, so the check passes. It failed on
 ``release_1.1``, where ``core_rst_n`` timed 121.8 ps optimistic (107.7 ps
-in ``release_1.0``, 117.5 ps in ``release_1.2``). The same run lists the largest difference for each
+in ``release_1.0``, 117.5 ps in ``release_1.2``, 116.6 ps in
+``release_1.3``). The same run lists the largest difference for each
 group of ports. The PHY ports time within 0.1 ps of sign-off in both
 functional modes.
 
@@ -486,8 +486,8 @@ session of sign-off's database with the derate set to 1 read 94.2 ps more
 slack; the rest of the 121.8 ps was the constraints' mean scan-clock
 arrival against sign-off's reference register (10.2 ps), the view's arc
 (10.7 ps) and the input pin's delay (6.7 ps). In ``scan_shift`` the view
-is also optimistic at the inputs by up to 65.1 ps of hold at ``scan_in``
-and 52.3 ps at ``mN_rx_data`` at SS (41.6 and 31.6 ps at FF, ``release_1.3``). A user of
+is also optimistic at the inputs by up to 66.7 ps of hold at ``scan_in``
+and 56.6 ps at ``mN_rx_data`` at SS (42.9 and 34.5 ps at FF, ``release_1.4``). A user of
 the view should keep these margins at those ports, or time the block from
 its netlist and SPEF. The Liberty views list ``VDD`` and ``VSS`` as plain
 inputs without timing, as ``write_timing_model`` writes them.
@@ -495,27 +495,29 @@ inputs without timing, as ``write_timing_model`` writes them.
 Open items
 ----------
 
-- The top is not signed off. Sign-off of ``release_1.3`` is ``SIGNOFF OPEN``
+- The top is not signed off. Sign-off of ``release_1.4`` is ``SIGNOFF OPEN``
   on the ``parasitics`` check (596 PHY nets, whose ports lie on the
   partitions' own pins, have no top-level wire, a ``tool:`` row), on the
   ``port_buffers`` item, and on the die-area goal below. ``port_buffers``
-  named 607 ports: the 588 PHY data ports, each of which meets one of the
+  names the 588 PHY data ports alone, each of which meets one of the
   partition's own port buffers inside the partition, which the check does
-  not open (a ``tool:`` row), and at least 19 top ports among ``scan_in``,
-  ``scan_out``, ``scan_en``, ``test_mode`` and ``status`` that had no
-  buffer in that layout. The flow now gives each top port that is neither a
-  PHY data port nor a clock a buffer of its own; its rebuild of the top has
-  not reached sign-off.
-- The top's utilization is 47.51% against 53% (``release_1.3``), and its
+  not open (a ``tool:`` row); every other port but the clocks meets a
+  buffer of the top's own.
+- The top's least hold slack in sign-off is +0.8 ps, in ``scan_shift`` at
+  SS from ``scan_in[0]`` into ``u_link0``, where the partition's slow view
+  asks 128.9 ps of hold at its pin; the flow's closing hold ECO judges hold
+  at FF only. Flat timing reads that path's mode at +15.8 ps at SS.
+- The top's utilization is 47.81% against 53% (``release_1.4``), and its
   die of 43,074 um2 is over the goal of 39,000 um2. The outline at 53%
   could not be routed (plan, Outline at 53%).
 - The register files are timed and powered from a typical-only view, so
-  the top's setup of +64.3 ps at SS and its power are estimates
-  (``release_1.3``).
+  the top's setup of +60.9 ps at SS and its power are estimates
+  (``release_1.4``).
 - The hand-off Liberty of the top is optimistic against sign-off at the
-  inputs in ``scan_shift`` (65.1 ps of hold at ``scan_in`` and 116.6 ps of
-  setup at ``core_rst_n``, SS, 3.4 ps inside the hand-off check's
-  tolerance, over it by 1.8 ps in ``release_1.1``), because its arcs carry
+  inputs in ``scan_shift`` (66.7 ps of hold at ``scan_in`` and 65.5 ps of
+  setup at ``core_rst_n``, SS, in ``release_1.4``; 116.6 ps at
+  ``core_rst_n`` in ``release_1.3``, and over the hand-off check's
+  tolerance of 120 ps by 1.8 ps in ``release_1.1``), because its arcs carry
   no derate of the block's own paths (Hand-off views), and the
   bounds with ``-ignore_clock_latency`` (resets, ``rate_half``,
   ``scan_out`` in function) cannot be timed on it without the block's

@@ -1244,9 +1244,9 @@ and by the design's own bench alone, which is what binds at a release, 26
 and 18 as before. Sign-off of the release rebuild ``release_1.1`` left 17, 18 and 90 of
 the table and reported 7 proved equivalent, and read 28 of 30 and 19 of 20. The second sign-off
 on the same databases, with the rewritten line of the read side, left 7 as
-well (27 of 30), and so did the release rebuilds ``release_1.2`` and
-``release_1.3`` (27 of 30 and 19 of 20; 26 and 18 by the design's own bench
-alone). The check does
+well (27 of 30), and so did the release rebuilds ``release_1.2``,
+``release_1.3`` and ``release_1.4`` (27 of 30 and 19 of 20; 26 and 18 by the
+design's own bench alone). The check does
 not say why it proved 7 equivalent in one run and not in the others; the
 argument in the table stands.
 

@@ -1,18 +1,16 @@
 Magnesite-WCE release notes
 ===========================
 
-Since release 1.3 (not released)
---------------------------------
+Release 1.4
+-----------
 
-The tree carries three corrections to what sign-off and the flow judge:
+Release 1.4 carries three corrections to what sign-off and the flow judge:
 the top buffers every port that is not a PHY data port or a clock, the
 asynchronous inputs of both levels are referred to a virtual clock so that
 their one-period bound times paths, and the partition's flow times the rate
 switch's leg gates. The documents correct the ``rfd`` bit, the promise
 about refusals within the word-clock limit and nine rules that they left
-open. The RTL is that of release 1.2. Its rebuild ``release_1.4``
-(``runs/release_1.4.rst``) signed off the partition and has not reached the
-top's sign-off, so release 1.3 stays the release.
+open. The RTL is that of release 1.2.
 
 What changed
 ~~~~~~~~~~~~
@@ -30,16 +28,20 @@ What changed
   bound of one period and no hold is in force on every path from them.
 - Flat timing fails on any unconstrained endpoint in ``full_rate`` and
   ``half_rate``, and in ``scan_shift`` on any outside the switches' enable
-  flops named in the top's shift constraints.
+  flops named in the top's shift constraints; it maps the partition's
+  virtual clock to the top's.
 - Partition flow: stages ``switch_gates_SS`` and ``switch_gates_FF`` time
   the rate switch's leg gates on the routed partition with both legs live,
   a clock-gating setup and hold check on each gate for the rising and the
   falling enable, and stop where a slack is negative
   (``constraints/wce_link/switch.sdc``).
-- Top closing ECOs, commit 6ef5aec: a tie load far from its tie cell goes
-  to a tie cell beside it within the closing hold ECO's route of every
-  signal net (``flow/wce_top/far_ties.tcl``), since the tie ECO's route of
-  its changed nets did not converge on this layout.
+- Top closing ECOs (commits 6ef5aec and 600df70): a tie load far from its
+  tie cell goes to a tie cell beside it, and every input over 310 ps at SS
+  on the extracted wires gets a buffer, within the closing hold ECO's route
+  of every signal net (``flow/wce_top/far_ties.tcl``,
+  ``flow/wce_top/slow_inputs.tcl``); the hold ECO's last round confirms
+  slew with hold. The tie ECO's and the slew ECO's routes of their changed
+  nets did not converge on this layout.
 - ``make check-port-buffers`` fails where the top's ``port_buffers`` item
   names a port outside the 588 PHY data ports.
 - Documents: ``rfd`` shows the room in the module clock before its word;
@@ -50,16 +52,62 @@ What changed
   the selected word clock, the sender's stop counted from the sideband pins
   and the credit loop as 5 + T.
 
-Results so far
-~~~~~~~~~~~~~~
+The release rebuild
+~~~~~~~~~~~~~~~~~~~
 
-- ``wce_link``: ``SIGNOFF PASS``, 27 checks, every figure as in release
-  1.3; leg gates +301.0 ps of setup and +55.8 ps of hold at least
-  (``runs/wce_link/switch_gates_release_1.4.txt``); bench, word-clock runs,
-  reset runs on the netlist, rate switch, four-state, scan shift and
-  floorplan checks pass.
-- ``wce_top``: through the closing setup ECO without a routing violation;
-  not signed off on the new layout.
+Run ``release_1.4`` (``runs/release_1.4.rst``) built both levels on this
+machine from an empty build folder. The partition was built and signed off
+with the flow of commit 86381fe. The top's stages up to the functional ECO
+ran with commit 86381fe; its closing ECOs ran three times, with commits
+86381fe, 6ef5aec and 600df70, each from the functional ECO's database, and
+the last run's results stand. A build of commit 600df70 from an empty
+folder was not made.
+
+Results
+~~~~~~~
+
+- ``wce_link``: ``SIGNOFF PASS``, 27 checks; every figure as in release
+  1.3: setup +19.4 ps at SS, hold +6.5 ps at FF, die 5,447.6 um2 within
+  its goal of 5,550 um2, IR drop 0.19%, 11.55 mW; utilization 59.17%, SLVT
+  7.50%; leg gates +301.0 ps of setup and +55.8 ps of hold at least
+  (``runs/wce_link/switch_gates_release_1.4.txt``).
+- ``wce_top``: ``SIGNOFF OPEN``, 26 checks pass; setup +60.9 ps at SS
+  (estimate: register-file paths), hold +5.2 ps at FF in every mode and
+  +0.8 ps at SS in ``scan_shift`` (``scan_in[0]`` into ``u_link0``), worst
+  slew 300.0 ps against 320 ps, IR drop 1.13%, 177.7 mW (estimate), no
+  routing or DRC violation, LVS clean; die 43,074 um2, utilization 47.81%,
+  SLVT 7.96% of both levels' cells.
+- Targets met: as in release 1.3, with the figures above, flat timing
+  (+33.1 ps setup inside a partition, +5.2 ps hold in function, PHY receive
+  hold +3.1 ps in shift, no unconstrained endpoint in function), the routed
+  trees (``core_clk`` 384.0 ps with 84.6 ps of skew), the rate switch
+  (499 ps against a bound of 499 ps), the word-clock runs (no refusal,
+  lowest window 999), each reset alone on the RTL and the partition's
+  netlist, scan shift, four-state, and the hand-off check (``core_rst_n``
+  84.3 ps against its 120 ps tolerance in shift, ``db_credit`` 49.9 ps of
+  60 ps in function). The README lists each with its figure.
+
+Open items
+~~~~~~~~~~
+
+Each stands in ``signoff/pending`` with its figure and reason.
+
+- ``wce_top:parasitics:*`` and ``wce_top:electrical:port_buffers``
+  (``tool:``): the same 596 PHY nets without a top-level wire, and 588
+  ports, each a PHY data port that meets its buffer inside a partition
+  (607 in release 1.3, among them at least 19 top ports without a buffer).
+  Flat timing of both levels stands in for their timing.
+- ``wce_top:goals:die_area_um2`` and ``floorplan-wce_top-utilization``:
+  43,074 um2 against 39,000 um2, 47.81% against 53%, for the reason given
+  under release 1.0.
+
+Not a pending row, but open as well: the top's least hold slack, +0.8 ps
+in shift at SS, lies at a corner that the closing hold ECO does not judge;
+the views' arcs carry no derate of the block's own paths; the closing hold
+ECO routes every signal net again; the closing setup ECO judges shift hold
+only through sign-off and the slew ECO judges no hold; and the partition's
+crossing listing follows the name that synthesis gives the merged Gray
+flop.
 
 Release 1.3
 -----------

@@ -144,3 +144,9 @@ wce_top,release_1.4,eco,full_rate,0.0,0.0,5.3,0,0,29520.0,26243,86381fe
 wce_top,release_1.4,hold_eco,full_rate,,,5.4,0,0,,,6ef5aec
 wce_top,release_1.4,hold_eco,scan_shift,,,5.4,0,0,,,6ef5aec
 wce_top,release_1.4,setup_eco,full_rate,0.0,0.0,5.4,0,,29520.5,26251,6ef5aec
+wce_top,release_1.4,hold_eco,full_rate,,,5.2,0,0,,,600df70
+wce_top,release_1.4,hold_eco,scan_shift,,,5.2,0,0,,,600df70
+wce_top,release_1.4,setup_eco,full_rate,0.0,0.0,5.2,0,,29521.0,26253,600df70
+wce_top,release_1.4,slew_eco,full_rate,0.0,0.0,5.2,0,0,29521.0,26253,600df70
+wce_top,release_1.4,signoff,full_rate,0.0,0.0,5.2,0,0,3798.3,26253,600df70
+wce_top,release_1.4,signoff,scan_shift,0.0,0.0,0.8,0,0,3798.3,26253,600df70

@@ -18,16 +18,16 @@ wce_link,wire_length_um,81218.6
 wce_top,bench_flits_per_kcycle,999
 wce_top,bench_steady_end_ns,6586
 wce_top,bench_steady_start_ns,1586
-wce_top,cell_area_um2,3672.69
+wce_top,cell_area_um2,3798.25
 wce_top,core_area_um2,42556.6
 wce_top,die_area_um2,43074.1
 wce_top,excepted_endpoints,720
 wce_top,exceptions,13
-wce_top,hold_slack_ns,0.006875
+wce_top,hold_slack_ns,0.000774
 wce_top,max_delays_ns,1
 wce_top,period_ns,1
-wce_top,power_mw,177.229
-wce_top,setup_slack_ns,0.064319
+wce_top,power_mw,177.701
+wce_top,setup_slack_ns,0.060912
 wce_top,synth_cells,23593
 wce_top,timed_endpoints,35814
-wce_top,wire_length_um,456509
+wce_top,wire_length_um,462865

@@ -1,4 +1,4 @@
-// Written by flow/handoff/phy_view.py from the final netlist of top run release_1.3 and doc/interface.rst.
+// Written by flow/handoff/phy_view.py from the final netlist of top run release_1.4 and doc/interface.rst.
 // The PHY side of wce_top, one group of ports for each link module, with the block's directions.
 module wce_top_phy (
   m0_phy_full_clk,

@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/full_rate.sdc on partition run release_1.3, corner FF.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/full_rate.sdc on partition run release_1.4, corner FF.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -6,6 +6,11 @@
 create_clock -name phy_full -period 1000 [get_ports phy_full_clk]
 create_clock -name phy_half -period 2000 [get_ports phy_half_clk]
 create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The asynchronous inputs below are referred to this virtual clock, which
+# stands for their unrelated source. A path starts only at a clocked pin, so
+# without it their bound of one period would time no path. It takes the
+# period and limits of core_clk, after which it is named.
+create_clock -name core_clk_async_virtual -period 1000
 
 # Link training holds the switch on its full leg in this mode, so the
 # synchronized enables are fixed and only phy_full reaches the module tree.
@@ -21,9 +26,9 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # The module clock is named at the test mux output, where its tree starts.
 create_generated_clock -name phy_full_mux -source [get_ports phy_full_clk] -master_clock phy_full -divide_by 1 -combinational [get_pins u_module_clock_mux.u_mux/Y]
 
-set_clock_uncertainty -setup 30 [get_clocks {phy_full phy_full_mux core_clk}]
+set_clock_uncertainty -setup 30 [get_clocks {phy_full phy_full_mux core_clk core_clk_async_virtual}]
 set_clock_uncertainty -setup 60 [get_clocks phy_half]
-set_clock_uncertainty -hold 10 [get_clocks {phy_full phy_full_mux phy_half core_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {phy_full phy_full_mux phy_half core_clk core_clk_async_virtual}]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -41,7 +46,7 @@ set_load 10 [all_outputs]
 set_propagated_clock [get_clocks {phy_full phy_half core_clk phy_full_mux}]
 
 # PHY INTERFACE
-# phy_full_mux: mean register arrival 173.6 ps at FF, measured with mean_clock_arrival on partition run release_1.3.
+# phy_full_mux: mean register arrival 173.6 ps at FF, measured with mean_clock_arrival on partition run release_1.4.
 # Of these, 83.3 ps lie before the clock's definition point at u_module_clock_mux.u_mux/Y, which an STA
 # adds to the port delays of a generated clock itself, so 90.3 ps are written.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
@@ -54,7 +59,7 @@ set_output_delay -clock phy_full_mux -min -90.3 [get_ports {sideband[*]}]
 # CORE INTERFACE
 # Both sides of every north pin are registers, so the period is split
 # evenly between the partition and the top.
-# core_clk: mean register arrival 110.5 ps at FF, measured with mean_clock_arrival on partition run release_1.3.
+# core_clk: mean register arrival 110.5 ps at FF, measured with mean_clock_arrival on partition run release_1.4.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
 set_input_delay -clock core_clk -max 610.5 [get_ports {rel_ptr[*] flit_read}]
@@ -85,6 +90,8 @@ set_false_path -hold -from [get_clocks phy_half] -to [get_clocks core_clk]
 # ASYNCHRONOUS INPUTS
 # rate_half and both resets are asynchronous at the pins and enter through
 # two-flop synchronizers, so they get a bound of one period and no hold.
+# Their input delay of 0 on the virtual clock starts the bounded paths.
+set_input_delay 0 -clock core_clk_async_virtual [get_ports {rate_half phy_rst_n core_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rate_half phy_rst_n core_rst_n}]
 set_false_path -hold -from [get_ports {rate_half phy_rst_n core_rst_n}]
 

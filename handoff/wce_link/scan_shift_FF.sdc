@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/scan_shift.sdc on partition run release_1.3, corner FF.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_link/scan_shift.sdc on partition run release_1.4, corner FF.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -32,7 +32,7 @@ set_propagated_clock [get_clocks scan_clk]
 # TEST INTERFACE
 # The tester drives and samples every pin on scan_clk, with half a period
 # on each side.
-# scan_clk: mean register arrival 139.6 ps at FF, measured with mean_clock_arrival on partition run release_1.3.
+# scan_clk: mean register arrival 139.6 ps at FF, measured with mean_clock_arrival on partition run release_1.4.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
 set_input_delay -clock scan_clk -max 5139.6 [get_ports {scan_in[*]}]

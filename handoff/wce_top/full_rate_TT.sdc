@@ -1,9 +1,16 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/full_rate.sdc on top run release_1.3, corner TT.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/full_rate.sdc on top run release_1.4, corner TT.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
 # CORE CLOCK
 create_clock -name core_clk -period 1000 [get_ports core_clk]
+
+# ASYNCHRONOUS SOURCE
+# The asynchronous inputs are referred to this virtual clock, which stands for
+# their unrelated source. A path starts only at a clocked pin, so without it
+# their bound of one period would time no path. It takes the period and
+# limits of core_clk, after which it is named.
+create_clock -name core_clk_async_virtual -period 1000
 
 # MODULE CLOCKS
 create_clock -name m0_phy_full -period 1000 [get_ports m0_phy_full_clk]
@@ -28,11 +35,11 @@ create_clock -name m3_phy_full_virtual -period 1000
 
 # 210.2 ps at TT, the partition's mean register arrival of its module clock,
 # as typed in constraints/wce_top/common.tcl from mean_clock_arrival on the routed partition.
-# This hand-off measured phy_full_mux at 210.2 ps on partition run release_1.3.
+# This hand-off measured phy_full_mux at 210.2 ps on partition run release_1.4.
 set_clock_latency -source 210.2 [get_clocks m*_phy_full_virtual]
 
 # UNCERTAINTY
-set_clock_uncertainty -setup 30 [get_clocks {core_clk m*_phy_full*}]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk core_clk_async_virtual m*_phy_full*}]
 set_clock_uncertainty -setup 60 [get_clocks m*_phy_half*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -68,15 +75,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # DOORBELL AND STATUS PORTS
-# core_clk: mean register arrival 251.8 ps at TT, measured with mean_clock_arrival on top run release_1.3.
+# core_clk: mean register arrival 258.0 ps at TT, measured with mean_clock_arrival on top run release_1.4.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock core_clk -max 701.8 [get_ports db_credit]
-set_input_delay -clock core_clk -min 251.8 [get_ports db_credit]
-set_output_delay -clock core_clk -max 248.2 [get_ports {db_data[*] db_header[*] db_valid}]
-set_output_delay -clock core_clk -min -251.8 [get_ports {db_data[*] db_header[*] db_valid}]
-set_output_delay -clock core_clk -max 198.2 [get_ports {status[*]}]
-set_output_delay -clock core_clk -min -251.8 [get_ports {status[*]}]
+set_input_delay -clock core_clk -max 708.0 [get_ports db_credit]
+set_input_delay -clock core_clk -min 258.0 [get_ports db_credit]
+set_output_delay -clock core_clk -max 242.0 [get_ports {db_data[*] db_header[*] db_valid}]
+set_output_delay -clock core_clk -min -258.0 [get_ports {db_data[*] db_header[*] db_valid}]
+set_output_delay -clock core_clk -max 192.0 [get_ports {status[*]}]
+set_output_delay -clock core_clk -min -258.0 [get_ports {status[*]}]
 
 # PHY PORTS
 set_input_delay -clock m0_phy_full_virtual -max 400 [get_ports {m0_rx_data[*] m0_rx_valid}]
@@ -98,8 +105,12 @@ set_output_delay -clock m3_phy_full_virtual -min 0 [get_ports {m3_sideband[*]}]
 
 # ASYNCHRONOUS INPUTS
 # The resets are released through two-flop synchronizers and rate_half enters
-# the enable synchronizers of the switch. One period of the faster clock keeps
-# the skew between their copies under one destination cycle.
+# the enable synchronizers of the switch. mN_phy_rst_n also reaches the first
+# stage of partition N's two-flop level synchronizer u_phy_reset_sync. One
+# period of the faster clock keeps the skew between their copies under one
+# destination cycle. The input delay of 0 on the virtual clock starts these
+# bounded paths.
+set_input_delay 0 -clock core_clk_async_virtual [get_ports {core_rst_n m*_phy_rst_n m*_rate_half}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n m*_phy_rst_n m*_rate_half}]
 # These inputs change at any time, so a hold check has no meaning on them.
 set_false_path -hold -from [get_ports {core_rst_n m*_phy_rst_n m*_rate_half}]

@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/scan_shift.sdc on top run release_1.3, corner SS.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/scan_shift.sdc on top run release_1.4, corner SS.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -39,18 +39,18 @@ set_load 10 [all_outputs]
 # TEST INTERFACE
 # The tester drives and samples every pin on scan_clk, with half a period on
 # each side, as at the partition's own pins.
-# scan_clk: mean register arrival 440.9 ps at SS, measured with mean_clock_arrival on top run release_1.3.
+# scan_clk: mean register arrival 459.2 ps at SS, measured with mean_clock_arrival on top run release_1.4.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock scan_clk -max 5440.9 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 440.9 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 4559.1 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min -440.9 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 5459.2 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 459.2 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 4540.8 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min -459.2 [get_ports {scan_out[*]}]
 
 # In test mode the resets follow their pins past the synchronizers, so they
 # are timed like the functional pins, which reach the flops' data inputs in
 # shift too.
-set_input_delay -clock scan_clk -max 5440.9 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
-set_input_delay -clock scan_clk -min 440.9 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
-set_output_delay -clock scan_clk -max 4559.1 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
-set_output_delay -clock scan_clk -min -440.9 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
+set_input_delay -clock scan_clk -max 5459.2 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
+set_input_delay -clock scan_clk -min 459.2 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
+set_output_delay -clock scan_clk -max 4540.8 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
+set_output_delay -clock scan_clk -min -459.2 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]

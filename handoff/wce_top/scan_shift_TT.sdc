@@ -1,4 +1,4 @@
-# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/scan_shift.sdc on top run release_1.3, corner TT.
+# Written by flow/handoff/write_sdc.tcl from constraints/wce_top/scan_shift.sdc on top run release_1.4, corner TT.
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. Measured
 # clock arrivals stand as figures, so this file differs between corners only in them.
 
@@ -39,18 +39,18 @@ set_load 10 [all_outputs]
 # TEST INTERFACE
 # The tester drives and samples every pin on scan_clk, with half a period on
 # each side, as at the partition's own pins.
-# scan_clk: mean register arrival 344.0 ps at TT, measured with mean_clock_arrival on top run release_1.3.
+# scan_clk: mean register arrival 362.7 ps at TT, measured with mean_clock_arrival on top run release_1.4.
 # The input delays that follow add it to their budgets, and the output delays take it from theirs,
 # because the neighbour's register sees the same insertion.
-set_input_delay -clock scan_clk -max 5344.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 344.0 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 4656.0 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min -344.0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max 5362.7 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 362.7 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 4637.3 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min -362.7 [get_ports {scan_out[*]}]
 
 # In test mode the resets follow their pins past the synchronizers, so they
 # are timed like the functional pins, which reach the flops' data inputs in
 # shift too.
-set_input_delay -clock scan_clk -max 5344.0 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
-set_input_delay -clock scan_clk -min 344.0 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
-set_output_delay -clock scan_clk -max 4656.0 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
-set_output_delay -clock scan_clk -min -344.0 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
+set_input_delay -clock scan_clk -max 5362.7 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
+set_input_delay -clock scan_clk -min 362.7 [get_ports {db_credit core_rst_n m*_rx_data[*] m*_rx_valid m*_phy_rst_n m*_rate_half}]
+set_output_delay -clock scan_clk -max 4637.3 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]
+set_output_delay -clock scan_clk -min -362.7 [get_ports {db_data[*] db_header[*] db_valid status[*] m*_sideband[*]}]

@@ -12,31 +12,26 @@ contiguous writes to one queue into 512-bit beats. It is built in ASAP7 at
 1.0 GHz as two levels, with the partition hardened once and placed four
 times.
 
-![wce_top routed in the release rebuild release_1.3, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
+![wce_top routed in the release rebuild release_1.4, from its GDS: the four partitions along the south edge, the register-file row above them and the coalescer strip along the north edge](runs/wce_top/routed_small.png)
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. **The design
-is not signed off.** The last release is 1.3 (`doc/release_notes.rst`, run
-`release_1.3`): the partition `wce_link` is SIGNOFF PASS, and the top
+is not signed off.** The last release is 1.4 (`doc/release_notes.rst`, run
+`release_1.4`): the partition `wce_link` is SIGNOFF PASS, and the top
 `wce_top` meets every timing, clock, slew, routing, DRC, LVS, IR and power
 item of its sign-off and reads `SIGNOFF OPEN` on the PHY nets' parasitics
-(a `tool:` row), on `port_buffers` and on the die-area goal. Of the 607
-ports that `port_buffers` named in `release_1.3`, the 588 PHY data ports lie
-on the partitions' own pins (a `tool:` row), and at least 19 others were top
-ports without a buffer, a miss of that layout. The tree now gives those
-ports buffers, refers the asynchronous inputs of both levels to a virtual
-clock so that their one-period bound is in force, and times the rate
-switch's leg gates. Its rebuild `release_1.4`, from an empty build folder,
-signed off the partition (SIGNOFF PASS, every figure as in `release_1.3`)
-and took the top through its closing setup ECO; the top has no sign-off on
-the new layout yet (Status). The top's utilization is 47.51% against 53%:
-the outline that 53% gives was tried four times and could not be routed
+and on `port_buffers` (two `tool:` rows: the 596 PHY nets and the 588 PHY
+data ports lie on the partitions' own pins, where the checks do not look)
+and on the die-area goal. Every other top port but the clocks meets a
+buffer of the top's own, the asynchronous inputs of both levels are timed
+from a virtual clock, and the rate switch's leg gates are timed on the
+routed partition. The top's utilization is 47.81% against 53%: the outline
+that 53% gives was tried four times and could not be routed
 (`runs/wce_top/outline_53.rst`).
 
 ## Targets and results
 
-Every figure is of the release rebuild `release_1.3` (commits in Status)
-unless the row names another run. The partition's sign-off in
-`release_1.4` gave the same figures.
+Every figure is of the release rebuild `release_1.4` (commits in Status)
+unless the row names another run.
 
 | target | limit | measured | run, check |
 |---|---|---|---|
@@ -54,55 +49,48 @@ unless the row names another run. The partition's sign-off in
 | IR drop, partition share | at most 0.5% | 0.19% | partition sign-off |
 | partition power | (reported) | 11.55 mW (TT, workload) | partition sign-off |
 | top global route | no overflow | 0 | top stage `5_1_global_route` |
-| top detailed route | no violation, no open net | 0 violations after the detailed route and after each ECO route; no open net in sign-off | top stages `5_2` to `5_7`, sign-off `routing` and `drc` |
-| top setup, functional modes, SS | no negative slack | +64.3 ps (+58.5 ps after the functional ECO; the closing setup ECO had nothing to swap) | top sign-off (estimate: register-file paths) |
-| top hold, every mode and corner | no negative slack | +6.9 ps (FF) in function and in `scan_shift` | top sign-off |
-| top slew and capacitance | Liberty limit 320 ps | 290.6 ps worst (SS), no pin over, after the closing slew ECO (335.4 ps at one pin in the first sign-off); clock pins 41.4 ps at TT against 60 ps | top sign-off |
+| top detailed route | no violation, no open net | 0 violations after the detailed route and after each ECO route; no open net in sign-off | top stages `5_2` to `5_4` (the later ECOs had nothing to route), sign-off `routing` and `drc` |
+| top setup, functional modes, SS | no negative slack | +60.9 ps (+49.9 ps after the functional ECO; the closing setup ECO had nothing to swap) | top sign-off (estimate: register-file paths) |
+| top hold, every mode and corner | no negative slack | +0.8 ps at SS in `scan_shift`, from `scan_in[0]` into `u_link0` (the closing hold ECO judges FF only; +15.8 ps on that mode and corner in flat timing); +5.2 ps (FF) in every mode | top sign-off |
+| top slew and capacitance | Liberty limit 320 ps | 300.0 ps worst (SS, `_29858_/A2`), no pin over; clock pins 51.8 ps at TT against 60 ps | top sign-off |
 | IR drop, top | at most 1.5% | 1.13% (VSS), 1.125% (VDD) | top sign-off |
-| top power | (reported) | 177.2 mW (TT, workload): 158.5 mW in macros, the four partitions and the 14 register files, 77.3 mW of it in the register files (5.52 mW each); 18.7 mW in the top's own cells | top sign-off (estimate) |
-| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 357.8 ps, 57.0 ps skew at most over 7,331 sinks (SS; 235.6 ps and 58.8 ps at FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF |
-| flat timing over both levels | no negative slack | +33.2 ps setup (SS, inside `u_link3` on the FIFO read path), +6.5 ps hold (FF) in every mode; PHY rx hold +22.3 ps (FF, `scan_shift`), sideband hold +33.9 ps (FF, `half_rate`); partitions to the top +10.8 ps hold (FF, `scan_shift`); 4 endpoints without timing in function (the D pins of each partition's `u_phy_reset_sync.stage1`, reached from `mN_phy_rst_n`, which had no input delay; timed from commit 86381fe on, not yet flat) and 16 in shift, named in the constraints | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `parasitics` and `electrical` open on their `tool:` rows, `goals` on the die area | top sign-off (open) |
+| top power | (reported) | 177.7 mW (TT, workload): 158.5 mW in the four partitions and the 14 register files, 77.3 mW of it in the register files (5.52 mW each); 19.2 mW in the top's own cells | top sign-off (estimate) |
+| `core_clk` to every flop, both levels | at most 595 ps, skew 100 ps | 384.0 ps, 84.6 ps skew at most over 7,331 sinks (SS; 257.1 ps and 80.8 ps at FF) | `make clock-trees`, `full_rate` and `half_rate` at SS and FF (`runs/wce_top/clock_trees_release_1.4.txt`) |
+| flat timing over both levels | no negative slack, no endpoint without timing but those named | +33.1 ps setup (SS, inside `u_link3` on the FIFO read path), +5.2 ps hold (FF) in function, +3.1 ps in `scan_shift` (FF, PHY rx `m0_rx_data[17]`); PHY rx hold +106.2 ps (FF) in function, sideband hold +33.9 ps (FF, `half_rate`); partitions to the top +8.2 ps hold (FF, `full_rate`); no endpoint without timing in function, 16 in shift, named in the constraints; fails on an unreferenced asynchronous input (`tests/cases/flat_unreferenced_async.patch`, seen to fail) | `make flat-timing`, `full_rate`, `half_rate` and `scan_shift` (`runs/wce_top/flat_timing_release_1.4.txt`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; `parasitics` (596 PHY nets) and `electrical` (`port_buffers`, the 588 PHY data ports alone, as `make check-port-buffers` finds) open on their `tool:` rows, `goals` on the die area | top sign-off (open); `make check-port-buffers` (seen to fail on `tests/cases/port_buffers_unbuffered_scan_en.py`) |
 | top die area | at most 39,000 um2 | 43,074 um2 (360.936 x 119.34 um) | top sign-off (open) |
-| top utilization, every level's cells | 53% | 47.51% | `make check-floorplan-top-final` (open); best trial of the 53% outline left 2,578 global-route overflows |
+| top utilization, every level's cells | 53% | 47.81% | `make check-floorplan-top-final` (open); best trial of the 53% outline left 2,578 global-route overflows |
 | channels between partitions and macros | at most 12 um | 11.904 um merge channel; pair channels 11.928 um | `make check-floorplan-top-final` |
-| SLVT share | at most 32% of cells | 7.50% partition (1,477 of 19,687); 8.05% (8,350 of 103,712 cells) both levels | `make check-floorplan-link-final`, `make check-floorplan-top-final` |
-| rate switch's leg gates, routed partition | no negative clock-gating slack, both directions, SS and FF | +301.0 ps setup (full leg, SS), +55.8 ps hold (half leg, FF) in `release_1.4` (`runs/wce_link/switch_gates_release_1.4.txt`) | partition flow stages `switch_gates_SS`, `switch_gates_FF` |
+| SLVT share | at most 32% of cells | 7.50% partition (1,477 of 19,687); 7.96% (8,357 of 104,983 cells) both levels | `make check-floorplan-link-final`, `make check-floorplan-top-final` |
+| rate switch's leg gates, routed partition | no negative clock-gating slack, both directions, SS and FF | +301.0 ps setup (full leg, SS), +55.8 ps hold (half leg, FF) (`runs/wce_link/switch_gates_release_1.4.txt`) | partition flow stages `switch_gates_SS`, `switch_gates_FF` |
 | rate-switch run | no switch pulse under half the faster word clock's period, no flit lost or duplicated | 499 ps against a bound of 499 ps (half the 998 ps simulated); 5,258 sent and released, none lost or duplicated, on the RTL and on the partition's final netlist | `make rate-switch`, `make rate-switch-netlist` |
 | word clocks at 0 to -200 ppm, full load | at least 990 flits per 1,000 cycles; the bench also fails on any refusal | seeds 13 to 16: no refusal, lowest window 999; seed 16 with module 0 at +100 ppm: no refusal, 999 (`runs/ppm.txt`) | `make bench-ppm` |
 | each reset alone, minimum length, first access after it | every run passes | 5 of 5 on the RTL and on the partition's final netlist (`runs/reset_alone.txt`) | `make bench`, `make bench-netlist` |
 | scan shift | every chain shifts | 4 chains of the partition's final netlist, 20 chains of the top's final netlist | `make scan-shift-link-final`, `make scan-shift-top-final` |
-| hand-off views | the top's views time its ports as sign-off does | passes: every pin of the abstract and Liberty matches the netlist; functional ports within 54.3 ps of sign-off (tolerance 60 ps), PHY ports within 0.1 ps; in shift `core_rst_n` 116.6 ps optimistic at SS against a tolerance of 120 ps (117.5 ps in `release_1.2`, 121.8 ps and a failure in `release_1.1`), the views' hold optimistic by up to 65.1 ps at `scan_in` (SS) | `make handoff-check` (`runs/handoff_release_1.3.txt`) |
+| hand-off views | the top's views time its ports as sign-off does | passes: every pin of the abstract and Liberty matches the netlist; functional ports within 49.9 ps of sign-off (`db_credit`, tolerance 60 ps), PHY ports within 0.1 ps; in shift `core_rst_n` within 84.3 ps at SS against a tolerance of 120 ps (setup 65.5 ps optimistic; 116.6 ps in `release_1.3`, 121.8 ps and a failure in `release_1.1`), the views' hold optimistic by up to 66.7 ps at `scan_in` (SS) | `make handoff-check` (`runs/handoff_release_1.4.txt`) |
 
 Figures that time or power a register file rest on the kit's typical-only
 SRAM view with a 10% derate, so they are estimates.
 
 ## Status
 
-Release 1.3 (`doc/release_notes.rst`). Every figure above comes from the
-release rebuild `release_1.3` (record `runs/release_1.3.rst`, both levels
-from a clean clone of commit 26f7fa2, the closing slew ECO of commit d404aa0
-run on the same build) unless its row names another run.
-
-Rebuild `release_1.4` (record `runs/release_1.4.rst`), on this tree from an
-empty build folder: the partition, with the constraints and leg-gate stages
-of commit 86381fe, passed sign-off (SIGNOFF PASS, 27 checks) with every
-figure of `release_1.3`, and `make bench`, `make bench-ppm`, `make
-bench-netlist`, `make rate-switch-netlist`, `make rate-switch`, `make
-four-state`, `make scan-shift-link-final` and `make
-check-floorplan-link-final` passed. The top, with the 677 port buffers of
-commit 86381fe and the far-tie move of commit 6ef5aec, ran without a
-violation through global route (no overflow), detailed route, the shift,
-functional and closing hold ECOs (+5.4 ps of hold at FF in both modes on
-the flow's extraction), the tie ECO (nothing left to move) and the setup ECO
-(+58.8 ps at SS, nothing to swap). Its closing slew ECO found one input over
-310 ps (`_25386_/B`, 337.0 ps at SS), and its route of the changed nets
-stopped on a scan-enable pin without an access point (DRT-1231), left 15
-violations in its second pass and was stopped in its third; the top's
-finish, GDS, sign-off, flat timing, trees, hand-off and `make
-check-port-buffers` have not run on the new layout. `.ci/run` passed on a
-clean clone of commit d0e0653 (about 450 s).
-
+Release 1.4 (`doc/release_notes.rst`). Every figure above comes from the
+release rebuild `release_1.4` (record `runs/release_1.4.rst`), built on
+this tree from an empty build folder: the partition and the top's stages up
+to its functional ECO with the flow inputs of commit 86381fe, the top's
+closing ECOs with those of commit 600df70 (the tie move of commit 6ef5aec
+and the slow-input buffers of commit 600df70 ride in the closing hold ECO's
+route of every signal net, since the tie and slew ECOs' routes of their
+changed nets did not converge on this layout), and the own checks with
+commits d031ccd and 2111359. A build of commit 600df70 from an empty folder
+was not made. The partition passed sign-off (SIGNOFF PASS, 27 checks) with
+every figure of `release_1.3`; the top reads SIGNOFF OPEN on its three
+pending rows alone. `make bench`, `make bench-ppm`, `make bench-netlist`,
+`make rate-switch-netlist`, `make rate-switch`, `make four-state`, `make
+scan-shift-link-final`, `make scan-shift-top-final`, `make
+check-floorplan-link-final`, `make check-floorplan-top-final` (utilization
+alone fails, pending), `make flat-timing`, `make clock-trees`, `make
+check-port-buffers`, `make handoff` and `make handoff-check` passed on it.
 
 Closed:
 
@@ -141,13 +129,15 @@ Closed:
   tree with the register files on buffers of their own, the partitions'
   scan clock matched to their core clock, repairs in function and shift, a
   last slew repair at global routing, a shift ECO, a functional ECO, a
-  closing hold ECO that judges both modes on a fresh extraction and routes
-  every signal net again, a closing tie ECO, a closing setup ECO that gives
-  logic cells on paths under 10 ps their SLVT twin without moving a wire
-  (none needed in `release_1.3` and `release_1.2`, 36 cells in
-  `release_1.1`), a closing slew ECO that buffers each standard-cell input
-  over 310 ps at SS halfway from its driver (two in `release_1.3`), fill
-  and GDS.
+  closing hold ECO that judges hold at FF in both modes and slew at SS on a
+  fresh extraction, gives each hold miss a delay cell, each input over
+  310 ps a buffer halfway from its driver and each far tie load a tie cell
+  beside it, and routes every signal net again (9 delay cells and 2
+  buffers in `release_1.4`), a closing tie ECO, a closing setup ECO that
+  gives logic cells on paths under 10 ps their SLVT twin without moving a
+  wire (none needed in `release_1.4` to `release_1.2`, 36 cells in
+  `release_1.1`), a closing slew ECO (nothing to mend in `release_1.4`),
+  fill and GDS.
   One ECO round script serves both levels (`flow/eco/eco_round.tcl`).
 - The ECO sessions read the SDC after the extraction, as sign-off does, so
   the scan ports' budget counts from the register that sign-off picks.
@@ -157,61 +147,59 @@ Closed:
   arrival, and `make handoff` stops where the typed figure and the
   partition's measurement differ by more than 1 ps (seen to stop on
   `release_1.2`, 280.5 against 278.4 ps).
+- The top's ports: each of the 677 that is neither a PHY data port nor a
+  clock meets a buffer of the top's floorplan, and `make
+  check-port-buffers` fails where the sign-off item names any port outside
+  the 588 PHY data ports (seen to fail on its bad input,
+  `tests/cases/port_buffers_unbuffered_scan_en.py`).
 - Flat timing over both levels in every mode, the routed trees in both
   functional modes, the hand-off views and their check, and releases 1.0,
-  1.1, 1.2 and 1.3.
+  1.1, 1.2, 1.3 and 1.4.
 
 Open (items that a check judges stand in `signoff/pending` with their
 figures):
 
-- The top's rebuild `release_1.4` has not reached sign-off (Status). Until
-  it does, the port buffers, the asynchronous inputs' reference at the top
-  and the flat timing that fails on an unconstrained endpoint are in the
-  tree but not measured on the top's layout, and the figures above remain
-  those of `release_1.3`. The slew ECO's and the tie ECO's routes of their
-  changed nets stop on scan-enable pins without access points on this
-  layout (`u_window.gen_slice[0].u_slice.forward_data[8]` and
-  `gen_boundary[2].u_boundary.refusals_gray[11]`, SE) and give the router
-  those nets. The tie ECO's fallback to every signal net left three shorts
-  on the scan-enable net `net6293`, and its move now rides in the closing
-  hold ECO's route, which routed clean; the slew ECO's route was stopped in
-  its third pass.
-  `make check-port-buffers` and flat timing's new failure on an
-  unconstrained endpoint read the top's sign-off output, so neither has
-  yet run, on the top or on its bad input
-  (`tests/cases/port_buffers_unbuffered_scan_en.py`,
-  `tests/cases/flat_unreferenced_async.patch`); neither is yet seen to
-  fail.
 - The PHY nets: their ports lie on the partitions' pins, so they have no
   top-level wire, and the parasitics check cannot see inside that
   connection (`tool:` row, the same 596 nets in every run since
-  `route_15`). The `port_buffers` item of `release_1.3` named 607 ports:
-  the 588 PHY data ports, which meet the partition's own port buffers
-  inside it, where the check does not look (`tool:`), and at least 19
-  top ports without a buffer, a miss of that layout that no kept report
-  names (the pending row). The requirements place the partitions against
+  `route_15`). The `port_buffers` item names the 588 PHY data ports alone,
+  which meet the partition's own port buffers inside it, where the check
+  does not look (`tool:` row; 607 ports in `release_1.3`, whose floorplan
+  buffered no top port). The requirements place the partitions against
   the top's south edge, where the PHY pins are. Flat timing stands in for
-  the PHY nets' timing.
-- The top's utilization (47.51% against 53%) and die area (43,074 um2
+  the PHY nets' timing, and `make check-port-buffers` for the scope of the
+  item.
+- The top's utilization (47.81% against 53%) and die area (43,074 um2
   against 39,000). Between two register-file pairs only the merge channel
   and M6 over the row carry east-west wires, about 15% fewer tracks than
   the nets that cross there at the outline that 53% gives; four trials left
   35,981 to 2,578 global-route overflows (plan, Outline at 53%).
-- The closing hold ECO routes every signal net again, about 30 minutes a
-  route (one delay cell in `release_1.3`). Its route of the changed nets
+- The closing hold ECO routes every signal net again, about 35 minutes a
+  route (9 delay cells and 2 buffers in `release_1.4`, one delay cell in
+  `release_1.3`). In `release_1.4` the tie ECO's and the slew ECO's routes
+  of their changed nets stopped on scan-enable pins without access points
+  (DRT-1231) and did not converge, so both repairs now ride in the hold
+  ECO's route. Its route of the changed nets
   alone did not converge on `route_17` (two trials). A trial outside the
   flow on `release_1.2`'s database, with the margin raised to 9 ps for
   118 delay cells in shift, routed the 229 changed nets without violation
   in its first pass in 15 min 22 s (`runs/wce_top/hold_route_trial.txt`),
   so the reading that a later pass fails to destroy the wires of nets
   given earlier stays untested. The flow was not changed.
+- The closing hold ECO judges hold at FF alone. The top's least hold
+  slack in sign-off is +0.8 ps at SS in `scan_shift`, from `scan_in[0]`
+  into `u_link0`, where the partition's slow view asks 128.9 ps of hold at
+  its pin (+6.8 ps at TT, +5.2 ps at FF in every mode; flat timing, with
+  the partition's netlist in place of the view, reads +15.8 ps for that
+  mode at SS). It passes, but no flow stage aims a margin at it.
 - The closing setup ECO judges hold again in function only, and the
   closing slew ECO does not judge it; hold after them is judged by
-  sign-off (+6.9 ps at FF in both modes in `release_1.3`).
-- The hand-off check passes by 3.4 ps in `scan_shift` at SS: the views
-  give `core_rst_n` 116.6 ps more setup slack than sign-off against the
-  check's 120 ps tolerance (117.5 ps in `release_1.2`), and failed by
-  1.8 ps in `release_1.1`. On the
+  sign-off (neither changed a cell in `release_1.4`).
+- The hand-off check passes in `scan_shift` at SS with `core_rst_n`
+  84.3 ps from sign-off (its hold, pessimistic; its setup 65.5 ps
+  optimistic) against the check's 120 ps tolerance; the setup optimism was
+  116.6 ps in `release_1.3` and 117.5 ps in `release_1.2`, and the check
+  failed by 1.8 ps in `release_1.1`. On the
   worst such path of `release_1.1` (`core_rst_n` through the reset bypass
   into `gen_boundary[3].u_boundary.head_seq[6]`, 998 ps of data path in
   shift), a session of sign-off's database without the 5% derate read
