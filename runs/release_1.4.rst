@@ -236,3 +236,16 @@ within 49.9 ps of sign-off (``db_credit``, tolerance 60 ps), the PHY ports
 within 0.1 ps; in ``scan_shift`` at SS the views give ``core_rst_n``
 65.5 ps more setup slack than sign-off (116.6 ps in ``release_1.3``) and
 84.3 ps less hold slack, inside the 120 ps tolerance.
+
+Repeat on the release records
+-----------------------------
+
+On commit b532e45, in the same build folder, ``make top-signoff
+SIGNOFF_FLAGS="-j 6"`` kept every flow stage by its content stamp, ran
+none, and signed off the top again, its ``record`` check comparing the
+run's figures with ``runs/signoff.csv``::
+
+    SIGNOFF OPEN wce_top (not signed off): 27 passed; open: parasitics, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` passed on a clean clone of commit b532e45 with an empty HOME,
+in about 490 s.

@@ -91,6 +91,10 @@ scan-shift-link-final`, `make scan-shift-top-final`, `make
 check-floorplan-link-final`, `make check-floorplan-top-final` (utilization
 alone fails, pending), `make flat-timing`, `make clock-trees`, `make
 check-port-buffers`, `make handoff` and `make handoff-check` passed on it.
+On the release records (commit b532e45), `make top-signoff` in the same
+folder kept every stage and signed the top off again with its `record`
+check passing (SIGNOFF OPEN, 27 pass), and `.ci/run` passed on a clean
+clone of that commit (about 490 s).
 
 Closed:
 
